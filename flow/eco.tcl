@@ -28,11 +28,27 @@ proc slack_line {} {
 # keep the port nets as routed
 # Rerouted after a hold buffer went onto it, a top input's net lost its port
 # pin (DRT-0206, checkConnectivity), so repair works behind the first cell.
+# Holding the net alone was not enough: on top run 4 the ECO moved a hold
+# buffer that an earlier stage had put on the port net ring_in_frame, the
+# move put the net among those to route again, and the router stopped with
+# DRT-0206. So the cells on each port net are held too, and locked in place
+# while the round's cells are legalized.
+set port_cells {}
 foreach bterm [$block getBTerms] {
-  if {[$bterm getNet] ne "NULL" && ![[$bterm getNet] isSpecial]} {
-    [$bterm getNet] setDoNotTouch 1
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setDoNotTouch 1
+      dict set port_cells [$inst getName] $inst
+    }
   }
 }
+puts "eco: [dict size $port_cells] cells on port nets held in place"
 
 # time on extracted parasitics
 # The extractor drops the router's patches from the database that it reads,
@@ -46,9 +62,15 @@ proc extract_to_spef {database spef} {
   read_spef $spef
 }
 
-# check timing and the electrical limits
+# hold target of the rounds, in ps
+# On partition run 11 sign-off read hold 2.6 ps below this timer on one
+# scan-in endpoint at FF (+2.0 ps here, -0.6 ps there), so the rounds repair
+# hold, and go on while it is short, to 3 ps past the level's margin.
+set eco_hold_target [expr {$hold_margin + 3}]
+
+# check timing against the targets and the electrical limits
 proc violations_left {} {
-  return [expr {[sta::worst_slack_scene slow max] < 0 || [sta::worst_slack_scene fast min] < 0 ||
+  return [expr {[sta::worst_slack_scene slow max] < 0 || [sta::worst_slack_scene fast min] < 1e-12 * $::eco_hold_target ||
     [sta::worst_slack_scene slow min] < 0 ||
     [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
 }
@@ -80,10 +102,14 @@ if {[violations_left] && $round < $max_rounds} {
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 10 -max_utilization $repair_utilization
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $repair_utilization
-  # Sign-off read hold 0.6 ps below this timer on partition run 11, after a
-  # round that left -0.1 ps, so hold is repaired 2 ps past the level's margin.
-  repair_timing -hold -hold_margin [expr {$hold_margin + 2}] -max_utilization $repair_utilization
+  repair_timing -hold -hold_margin $eco_hold_target -max_utilization $repair_utilization
+  dict for {name inst} $port_cells {
+    $inst setPlacementStatus LOCKED
+  }
   detailed_placement
+  dict for {name inst} $port_cells {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose -report_file_name $report_dir/eco_check_placement.txt
 
   # remove the wires of every net on a new or changed cell
@@ -98,6 +124,12 @@ if {[violations_left] && $round < $max_rounds} {
           dict set touched [$net getName] $net
         }
       }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [dict exists $touched [$net getName]]} {
+      error "eco: the port net [$net getName] changed in round [expr {$round + 1}]"
     }
   }
   dict for {name net} $touched {
