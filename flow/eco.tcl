@@ -114,10 +114,12 @@ if {[violations_left] && $round < $max_rounds} {
 
   # remove the wires of every net on a new or changed cell
   set touched [dict create]
+  set changed_names {}
   foreach inst [$block getInsts] {
     set now [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
     if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
       incr changed_cells
+      lappend changed_names [$inst getName]
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -126,6 +128,50 @@ if {[violations_left] && $round < $max_rounds} {
       }
     }
   }
+  # remove the wires of the signal nets on the cells beside them
+  # On partition run 12 the router stopped with DRT-1231 (a pin without access
+  # point) on a cell beside a moved one, whose own nets were untouched and whose
+  # pin the neighbours' wires had closed off. So the signal nets of every cell
+  # that stands within a row and a micron of a new or changed cell are routed
+  # again too.
+  set row_height_dbu [ord::microns_to_dbu $row_height]
+  set reach [ord::microns_to_dbu 1.0]
+  set bucket_width [ord::microns_to_dbu 5.0]
+  set buckets {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend buckets [list [expr {[$box yMin] / $row_height_dbu}] [expr {[$box xMin] / $bucket_width}]] $inst
+  }
+  set neighbour_nets 0
+  foreach name $changed_names {
+    set box [[$block findInst $name] getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y0 [expr {[$box yMin] - $row_height_dbu}]
+    set y1 [expr {[$box yMax] + $row_height_dbu}]
+    for {set row [expr {$y0 / $row_height_dbu}]} {$row <= $y1 / $row_height_dbu} {incr row} {
+      for {set column [expr {$x0 / $bucket_width - 1}]} {$column <= $x1 / $bucket_width} {incr column} {
+        if {![dict exists $buckets [list $row $column]]} {
+          continue
+        }
+        foreach other [dict get $buckets [list $row $column]] {
+          set other_box [$other getBBox]
+          if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+            continue
+          }
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] &&
+                ![dict exists $touched [$net getName]]} {
+              dict set touched [$net getName] $net
+              incr neighbour_nets
+            }
+          }
+        }
+      }
+    }
+  }
+  puts "eco: round [expr {$round + 1}] adds $neighbour_nets signal nets of neighbouring cells"
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net ne "NULL" && [dict exists $touched [$net getName]]} {
