@@ -30,6 +30,31 @@ proc total_overflow {messages} {
   return $overflow
 }
 
+# the trunk's nets, and the length of their guides on each layer
+set trunk_pattern {^(clk|ring_clk)_(root|trunk_\d+)_out$}
+proc report_trunk_layers {file_name} {
+  global trunk_pattern
+  set report [open $file_name w]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![regexp $trunk_pattern [$net getName]]} {
+      continue
+    }
+    set lengths {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set layer [$guide getLayer]
+      set length [expr {[$layer getDirection] eq "HORIZONTAL" ? [$box dx] : [$box dy]}]
+      dict incr lengths [$layer getName] $length
+    }
+    set text {}
+    foreach name [lsort [dict keys $lengths]] {
+      lappend text $name [format %.1f [ord::dbu_to_microns [dict get $lengths $name]]]
+    }
+    puts $report "[$net getName] $text"
+  }
+  close $report
+}
+
 # route and read the overflow
 # tee runs its command as a list without substitution, so the command is built with list.
 pin_access
@@ -87,30 +112,67 @@ foreach line [split [exec cat $report_dir/global_route.txt] "\n"] {
   puts "global_route: $line"
 }
 
-# widen the trunk for the detailed router
-# The global router's edge usage runs out of range on these nets when they
-# carry the wide rule (GRT-0228), so they are routed globally at the default
-# width and widened where they run on M6 and M7. Keeping every clock net that
-# drives no register on M6 and M7 left global routing unsettled after 50
-# iterations under the denser power grid, so the trunk takes the clock layers
-# of every other clock net.
+# The trunk keeps the tree's double-spacing rule at the default width. At
+# 0.288 um on M6, a width of the layer's width table, the detailed router's
+# first pass left 1,029 Rect Only and 2,251 short markers on M6 where the
+# wide runs met their vias, against none at the default width; and the trunk
+# estimate that the top's tree is balanced with is M6 at the default width.
 set tech [ord::get_db_tech]
-set trunk_widths {}
-set trunk_spacings {}
-foreach name {M6 M7} {
-  lappend trunk_widths $name $clock_trunk_width
-  lappend trunk_spacings $name [ord::dbu_to_microns [expr {2 * [[$tech findLayer $name] getSpacing]}]]
-}
-create_ndr -name clock_trunk -width $trunk_widths -spacing $trunk_spacings
-set trunk_pattern {^(clk|ring_clk)_(root|trunk_\d+)_out$}
-set trunk_nets 0
+
+# move the trunk's guides to M6 and M7
+# The global router gives its clock layers to every net that the timer finds
+# on a clock path and that clocks no register itself: the trunk, but also the
+# delay pads and the nets inside the trees below the taps. With all of them
+# held to M6 and M7 the strip's M6 ran out and global routing did not settle
+# (top run 4). With the clock layers at M4 to M7 the router puts the trunk's
+# runs mostly on M4, whose resistance is about twice M6's, and the H-tree's
+# equal branches on different layers: top run 4's taps came 71 ps apart and
+# 100 ps later than the M6 estimate. So the trunk is routed globally with the
+# other clock nets and its guides are then moved, gcell for gcell, from M4 to
+# M6 and from M5 to M7, with M4 and M5 added to each pin's stack of guides so
+# that the detailed router can climb from the pin to M6.
+set tech [ord::get_db_tech]
+set layer_map [dict create M4 M6 M5 M7]
+set moved_guides 0
 foreach net [[ord::get_db_block] getNets] {
-  if {[regexp $trunk_pattern [$net getName]]} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr trunk_nets
+  if {![regexp $trunk_pattern [$net getName]]} {
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set layer [[$guide getLayer] getName]
+    set via [expr {[$guide getViaLayer] eq "NULL" ? $layer : [[$guide getViaLayer] getName]}]
+    set box [$guide getBox]
+    lappend guides [list $layer $via [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm]]
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach entry $guides {
+    lassign $entry layer via x0 y0 x1 y1 congested term
+    set box [odb::new_Rect $x0 $y0 $x1 $y1]
+    if {[dict exists $layer_map $layer]} {
+      set layer [dict get $layer_map $layer]
+      incr moved_guides
+    }
+    if {[dict exists $layer_map $via]} {
+      set via [dict get $layer_map $via]
+    }
+    if {$layer eq "M3"} {
+      # the top of a pin's stack: climb on to M6 in the same gcell
+      set via M4
+      foreach {lower upper} {M4 M5 M5 M6} {
+        odb::dbGuide_create $net [$tech findLayer $lower] [$tech findLayer $upper] [odb::new_Rect $x0 $y0 $x1 $y1] 0
+      }
+    }
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $box $congested]
+    if {$term} {
+      $guide setIsConnectedToTerm 1
+    }
   }
 }
-puts "global_route: clock_trunk on $trunk_nets nets"
+puts "global_route: $moved_guides trunk guides moved from M4 and M5 to M6 and M7"
+report_trunk_layers $report_dir/global_route_trunk.txt
 
 if {$overflow != 0} {
   write_stage global_route_failed
