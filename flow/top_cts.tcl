@@ -26,17 +26,24 @@ proc view_latency {clock_pin corner} {
   }
   set end [string first "    pin(" $text [expr {$start + 1}]]
   set group [string range $text $start $end]
+  # The views are written with their attributes sorted, so cell_fall may come
+  # before cell_rise: each timing group is read on its own. Top run 6 read a
+  # sorted view with a pattern that wanted cell_rise first, took the
+  # partition's insertion as zero and balanced the top's flops to the pins.
   set values {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set pattern [format {timing_type : %s;\s*cell_rise\([^)]*\) \{[^\}]*values\("\s*([-0-9.eE]+)} $type]
-    if {[regexp $pattern $group -> value]} {
-      lappend values $value
+  foreach chunk [lrange [split [string map {"timing() \{" \x01} $group] \x01] 1 end] {
+    if {[regexp {timing_type : (min_clock_tree_path|max_clock_tree_path);} $chunk -> type] &&
+        [regexp {cell_rise\([^)]*\) \{[^\}]*values\("\s*([-0-9.eE]+)} $chunk -> value]} {
+      dict set values $type $value
     }
   }
-  if {[llength $values] != 2} {
+  if {[dict size $values] == 0 && [string first clock_tree_path $group] < 0} {
     return 0.0
   }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  if {[dict size $values] != 2} {
+    error "cts: the clock-tree arcs of $clock_pin in the partition view could not be read"
+  }
+  return [expr {([dict get $values min_clock_tree_path] + [dict get $values max_clock_tree_path]) / 2.0}]
 }
 
 set latency {}
