@@ -47,8 +47,8 @@ signoff-bmm_chan signoff-bmm_top: signoff-%: build/%/final.odb build/%/final.gds
 	signoff run signoff/$*.toml 2>&1 | tee $(CHECK_DIR)/$@.log
 
 # bad inputs of the own checks on the final databases, each of which must fail
-# for its own reason. The partition's port skew misses its limit on the final
-# database too, so its bad input must also read a larger skew.
+# for its own reason. The partition's port skew missed its limit on earlier
+# final databases, so its bad input must also read a larger skew than the final one.
 BAD_INPUT_DIR := $(CHECK_DIR)/bad_inputs
 SKEW_FIGURE := s/^PORT SKEW [A-Z]*: .* within \([0-9.]*\) ps.*/\1/p
 
