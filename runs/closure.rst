@@ -237,3 +237,134 @@ the ECO holds every port net::
     [ERROR DRT-0206] checkConnectivity error.
 
 Run 4 is a failed run and is not the top of record.
+
+Top run 5: the trunk on M6
+--------------------------
+
+Top run 5 (``40245ec``, 6 threads) is a trial of the trunk's layer
+assignment on top run 4's tree and partition run 7's views, routed from global
+route to the end of detailed routing. Run 4's guides put most of the trunk
+on M4, whose resistance is about twice M6's::
+
+    clk_trunk_1_out M1 1.7 M2 1.7 M3 1.7 M4 346.6 M5 6.8
+    clk_trunk_3_out M1 1.7 M2 1.7 M3 1.7 M4 346.6 M5 16.5
+
+Holding the clock layers to M6 and M7 cannot pick out the trunk: the global
+router marks every net on a clock path as a clock net when it starts
+(``initClockNets``), so retyping the other clock nets as signals changed
+nothing, and moving the trunk buffers under ``global_route
+-start_incremental`` marked no net for routing again (``rerouting 0
+nets``). The trunk is therefore routed globally with the other clock nets,
+and its guides are then moved gcell for gcell from M4 to M6 and from M5 to
+M7, with M4 and M5 added to each pin's stack of guides (269 guides on 36
+nets)::
+
+    clk_trunk_1_out M1 1.7 M2 1.7 M3 1.7 M4 1.7 M5 1.7 M6 350.0 M7 26.8
+
+The first detailed route kept the 0.288 um rule of run 4 on the trunk and
+left 1,029 Rect Only and 2,251 short markers on M6 after its first pass
+(20,195 in all, against 13,823 for run 3); it was stopped. At the default
+width with the tree's double spacing, which is also what the tree's
+estimate assumes, detailed routing ended with no violation. On extracted
+parasitics, one corner a session (``flow/top_timing.tcl``):
+
+=====================================  ======================  ======================
+Trunk                                  Run 4, routed           Run 5, routed
+=====================================  ======================  ======================
+clk partition pins, SS                 426.7 to 497.9 ps       326.7 to 350.6 ps
+clk partition pins, FF                 334.4 to 397.6 ps       248.5 to 269.6 ps
+clk partition pins, tree estimate, SS  328.5 to 335.4 ps       328.5 to 335.4 ps
+top flops, mean at SS                  717.2 ps                585.5 ps
+setup at SS before the ECO             -71.9 ps                -29.5 ps (24 endpoints)
+hold at FF before the ECO              -60.9 ps                -8.8 ps (581 endpoints)
+=====================================  ======================  ======================
+
+The routed trunk now lies within 16 ps of its estimate at SS. Partitions 0
+and 1 at the west end come some 20 ps after the others at both corners, so
+the taps are 23.9 ps apart at SS; ``ring_clk``'s taps are 14.0 ps apart. The
+remaining misses after detailed routing are PHY paths at partitions 0 and 1:
+output setup -29.5 ps on ``phy_wvalid[1]`` and hold -8.8 ps on ``phy_rdata``
+into ``u_chan0``, where the late taps delay the launch and the capture. The
+ECO, whose rounds may not touch the PHY nets, ran its three rounds with the
+port-net cells held and locked, without a router stop, and left setup at
+-29.4 ps and hold at -11.8 ps. Run 5 is not a run of record: it stands
+on run 7's views.
+
+Partition run 12
+----------------
+
+Partition run 12 (``569a13d`` to ``40fbeec``, 8 threads, ``make
+bmm_chan-views`` from the tree onwards) balances the leaves of the PHY port
+registers after the tree (``flow/bmm_chan.clock.tcl``): each leaf whose port
+registers lie more than 6 ps from the mean at FF in the tree's estimate
+takes delay buffers, a level up the tree, or the removal of a delay buffer
+of an earlier pass, chosen against the mean that the moves make, over four
+passes. The tree's estimate went from -12.8 to +22.1 ps (run 11) to -6.6 to
++5.5 ps, with 118 delay buffers and 7 leaves raised onto the root net of the
+``clk_regs`` branch. The ECO now repairs hold to 3 ps past the margin, holds
+and locks the cells on port nets, and reroutes the signal nets of the cells
+beside each changed cell: its first round had stopped with::
+
+    [ERROR DRT-1231] Pin generators\[69\].u_generator.history\[6\]/SI does not have access point
+
+Setup at global route fell to -106.2 ps (run 11: -61.8 ps) on paths from
+``u_map.finder.clear_pads`` on the ``clk_regs`` branch into the finder's
+gated registers; the ECO's three rounds read -105.0, -24.9, +2.8 and +4.6 ps
+at SS (hold +0.8 ps at FF in the flow). Sign-off, with ``--record``::
+
+    SIGNOFF PASS bmm_chan: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=====================================  =================  =================  =================
+Partition, sign-off                    Run 7              Run 11             Run 12
+=====================================  =================  =================  =================
+mean clock arrival, SS / TT / FF       275.7 / 202.1 /    204.2 / 159.1 /    211.1 / 163.9 /
+                                       160.9 ps           136.6 ps           140.0 ps
+setup at SS                            +21.8 ps           +2.6 ps            +5.7 ps
+hold at FF                             +6.3 ps            -0.6 ps            +0.3 ps
+port-register skew at SS (limit        14.1 ps            30.6 ps            35.5 ps
+47.05 ps)
+port registers at FF (own check,       12.1 ps            21.2 ps            8.7 ps
+10 ps)
+clock slew at TT (limit 60 ps)         n/a                57.3 ps            60.0 ps
+power, workload at TT                  28.9 mW            29.2 mW            29.4 mW
+IR drop, worst rail                    0.662%             0.423%             0.468%
+clock-buffer IR (own check, 0.5%)      0.662%             n/a                0.468%
+SLVT share                             4.5%               6.0%               6.5%
+=====================================  =================  =================  =================
+
+Utilization by the stated basis is 52.62%, and scan shift (17 chains), memory
+BIST and the four-state run pass on the final netlist. Run 12 is the
+partition of record. Its hold at FF (+0.3 ps) and clock slew (59.97 ps) lie
+at their limits, and flat timing has not been run on it.
+
+A trial on run 11's placement (4 threads, tree and global route only) took
+two of the builder's six delay buffers out of the ``clk_regs`` branch in
+place of raising leaves, which put that branch's 898 registers from +16.9 to
+-1.3 ps from the mean at FF and the port registers at -6.4 to +8.4 ps in the
+estimate. Global route read -78.6 ps before its hold rounds and -132.3 ps
+after, on the same ``clear_pads`` paths, so the trial was not routed and its
+script was not kept: ``flow/bmm_chan.clock.tcl`` is run 12's.
+
+Top run 6
+---------
+
+Top run 6 (``40245ec``, 8 threads, ``make bmm_top-views``) was built on
+partition run 12's views with the trunk on M6. It failed twice:
+
+- The top's tree read the partition insertion as zero, because the views are
+  now written with their attributes sorted and ``flow/top_cts.tcl`` wanted
+  ``cell_rise`` before ``cell_fall``. The top's flops were balanced to the
+  partition pins, and the pins came out at 452.0 to 472.8 ps at SS after
+  detailed routing (setup -49.0 ps, hold -14.5 ps at FF on 1,790 endpoints).
+  ``3245130`` reads each timing group on its own and stops on arcs that it
+  cannot read.
+- The ECO's first round stopped on the held port net of a scan output::
+
+      Error: checkConnectivity break, net scan_out_138
+      [ERROR DRT-0206] checkConnectivity error.
+
+  The net and the port buffer on it were held and locked, and no new or
+  moved cell touched the net, so the router itself broke the port pin's
+  connection. The cause is not found.
+
+No top has yet been routed and repaired on partition run 12's views.

@@ -40,6 +40,9 @@ b30c5b9    bmm_chan  clock tree          -22.6     -651.5    -0.7       n/a     
 d8dcd29    bmm_chan  sign-off, run 11    +2.6      0         -0.7       0         0        160.7 x 64.3 um, 2 rounds    ``closure.rst``
 f6dfc70    bmm_chan  sign-off, run 11    +2.6      0         -0.6       0         0        160.7 x 64.3 um, 3 rounds    ``closure.rst``
 d8dcd29    bmm_top   ECO stage, stopped  -71.9     -7,673    -60.9      0         n/a      1,366.0 x 79.7 um, run 4     ``closure.rst``
+40fbeec    bmm_chan  sign-off, run 12    +5.7      0         +0.3       0         0        160.7 x 64.3 um, of record   ``closure.rst``
+40245ec    bmm_top   ECO stage, run 5    -29.4     -194.9    -11.8      0         0        1,366.0 x 79.7 um, trial     ``closure.rst``
+40245ec    bmm_top   ECO stage, stopped  -49.0     n/a       -14.5      0         0        1,366.0 x 79.7 um, run 6     ``closure.rst``
 =========  ========  ==================  ========  ========  =========  ========  =======  ===========================  =========================
 
 ``reruns.rst`` records reruns of the views, streaming, fill and synthesis on

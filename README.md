@@ -12,22 +12,29 @@ guard check, event queue and the first node of the register ring.
 
 ![bmm_chan, routed](runs/bmm_chan_final.png)
 
-The design is not signed off. Partition run 7 (`9c6f44e`) is the partition
-of record and passes `signoff run signoff/bmm_chan.toml` (SIGNOFF PASS, its
-figures in `runs/signoff.csv`), but misses two of the project's own targets.
-Top run 3 (`45db2b4`) is the top of record: routed to GDS and clean in grid,
+The design is not signed off. Partition run 12 (`40fbeec`) is the partition
+of record: it passes `signoff run signoff/bmm_chan.toml` (SIGNOFF PASS, its
+figures in `runs/signoff.csv`) and the partition's own checks (port
+registers, clock-buffer IR, utilization, SLVT share, scan shift, BIST and
+four-state on the final netlist). Top run 3 (`45db2b4`) is still the top of
+record, built on partition run 7's views: routed to GDS and clean in grid,
 routing, DRC, LVS, power, the benches and the logic checks, but missing
 setup and hold at the PHY inputs, clock slew, port-register skew and its IR
-share. Each miss stands in `signoff/pending` with its figure and cause.
+share. No top has been routed and repaired on run 12's views. Each miss
+stands in `signoff/pending` with its figure and cause.
 
 The closure runs of `runs/closure.rst` cut the clock insertion and restate
-the PHY budget with each level's share of OCV. Partition run 11 (`f6dfc70`) takes the
-mean clock arrival from 275.7 to 204.2 ps at SS and the worst IR drop from
-0.662% to 0.423%, and misses sign-off only by 0.6 ps of hold at FF on one
-scan-in endpoint (and the record). Top run 4 (`d8dcd29`) built the new trunk and grid on run 7's views,
-but its routed trunk came out at 427 to 498 ps at SS against 329 ps in the
-tree's estimate, and its ECO stopped, so the PHY window has not been shown
-closed.
+the PHY budget with each level's share of OCV. Partition run 12 takes the
+mean clock arrival from 275.7 to 211.1 ps at SS, brings the PHY port
+registers within 8.7 ps of the mean at FF by balancing their clock leaves,
+and the worst IR drop from 0.662% to 0.468%. In top run 5 (`40245ec`, a trial
+on run 7's views) the trunk's guides are moved on to M6 and M7, and the
+routed partition clock pins came out at 326.7 to 350.6 ps at SS against 329
+to 335 ps in the tree's estimate (top run 4: 427 to 498 ps). Its PHY paths at
+partitions 0 and 1, whose taps come some 20 ps late, still miss: output
+setup -29.4 ps and hold -11.8 ps at FF after the ECO. Top run 6 (`40245ec`,
+on run 12's views) misread the sorted partition views and stopped in its ECO
+(DRT-0206 on a held port net), so the PHY window has not been shown closed.
 
 The RTL is frozen at `cc1fe98`, with one later change: each channel's agent
 registers `mbist_mode` for its partition (`fa87bd2`), so that the pin is timed
@@ -37,29 +44,28 @@ in `func`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, partition | 941 ps, setup slack >= 0 | +21.8 ps, every mode | sign-off, partition run 7, `9c6f44e` |
+| Core clock at SS, partition | 941 ps, setup slack >= 0 | +5.7 ps, every mode | sign-off, partition run 12, `40fbeec` |
 | Core clock at SS, top | 941 ps, setup slack >= 0 | -33.3 ps on 444 PHY inputs; output -7.9 ps (`phy_wvalid`) | top sign-off, run 3, `45db2b4` (`runs/third_pass.rst`) |
-| Hold at FF | >= 0 | +6.3 ps (partition); -6.5 ps on 294 PHY inputs at FF, met at SS and TT (top) | partition run 7; top run 3 |
-| Slew, capacitance | Liberty limits | partition met; top met, but clock slew 111.3 ps at TT on 87 pins against 60 ps | partition run 7; top run 3 |
+| Hold at FF | >= 0 | +0.3 ps (partition); -6.5 ps on 294 PHY inputs at FF, met at SS and TT (top) | partition run 12; top run 3 |
+| Slew, capacitance | Liberty limits | partition met (clock slew 59.97 ps at TT against 60 ps); top met, but clock slew 111.3 ps at TT on 87 pins against 60 ps | partition run 12; top run 3 |
 | Map throughput | point_cycles x slices <= 18,432 | 768 x 24 = 18,432 | both benches, `+test=workload` |
 | Refresh-due to release | <= 7 cycles port to port | 6 | `bmm_top_tb`, every run with a refresh-due request |
-| Partition cells | estimate 23,000, ceiling 46,000 | 24,615 after synthesis | sign-off, partition run 7 |
+| Partition cells | estimate 23,000, ceiling 46,000 | 24,615 after synthesis | sign-off, partition run 12 |
 | Top's own cells | estimate 10,000, ceiling 20,000 | 20,617 after synthesis, port buffers included (sign-off's size check allows 1.5 times the ceiling) | top sign-off, run 3 |
-| Partition outline | 1:2.5, 53% utilization | die 160.704 x 64.260 um (10,327 um2), core 159.624 x 63.180 um (10,085 um2); 52.61% by the stated basis | `scripts/check_utilization.tcl`, partition run 7 |
+| Partition outline | 1:2.5, 53% utilization | die 160.704 x 64.260 um (10,327 um2), core 159.624 x 63.180 um (10,085 um2); 52.62% by the stated basis | `scripts/check_utilization.tcl`, partition run 12 |
 | Top outline | partitions in one row, channels <= 12 um | eight partitions in one row with 10.044 um channels, die 1,365.984 x 79.650 um (108,800 um2), core 1,364.904 x 78.570 um (107,240 um2), 15.1% of the top rows filled at placement | top sign-off, runs 2 and 3 |
-| SLVT share | <= 32% of cells | 4.5% (partition), 2.8% (top) | `scripts/check_vt_share.tcl`, partition run 7, top run 3 |
-| Port registers at FF | within 10 ps of the mean clock arrival | 12.1 ps (14.1 ps at SS), `u_ctrl.owned` | `scripts/check_port_skew.tcl`, partition run 7 |
-| Static IR drop, rails | 3% a rail at 1.25 x power (partition 0.8%, top 1.6% at workload power) | partition 0.662% at 28.9 mW; top 1.657% (VDD, inside `u_chan3`) and 1.509% (VSS) at 245 mW | sign-off `ir`, partition run 7, top run 3 |
-| Static IR drop, clock buffers | 2% at 1.25 x power on the sum of both levels (partition 0.5%, top 1.1% at workload power) | partition 0.662% at one SRAM clock buffer; top 1.657% at the partitions' supply pins, 0.959% at the top's own clock buffers; sum 1.776% (VDD, on `u_chan3`'s centre line) | `scripts/check_clock_ir.tcl` and `scripts/check_clock_ir_sum.tcl` on sign-off's voltages, partition run 7, top run 3 |
+| SLVT share | <= 32% of cells | 6.5% (partition), 2.8% (top) | `scripts/check_vt_share.tcl`, partition run 12, top run 3 |
+| Port registers at FF | within 10 ps of the mean clock arrival | 8.7 ps (15.4 ps at SS), `u_phy_port.phy_wdata[260]` | `scripts/check_port_skew.tcl`, partition run 12 |
+| Static IR drop, rails | 3% a rail at 1.25 x power (partition 0.8%, top 1.6% at workload power) | partition 0.468% at 29.4 mW (run 12); top 1.657% (VDD, inside `u_chan3`) and 1.509% (VSS) at 245 mW | sign-off `ir`, partition run 12, top run 3 |
+| Static IR drop, clock buffers | 2% at 1.25 x power on the sum of both levels (partition 0.5%, top 1.1% at workload power) | partition 0.468% (run 12); top 1.657% at the partitions' supply pins, 0.959% at the top's own clock buffers; sum with partition run 7 1.776% (VDD, on `u_chan3`'s centre line) | `scripts/check_clock_ir.tcl` and `scripts/check_clock_ir_sum.tcl` on sign-off's voltages, partition runs 12 and 7, top run 3 |
 | Benches, coverage and mutants | every run passes; 90% lines and branches; mutants 85% and 70% | every run passes at both levels; mutants 28 of 30 and 20 of 20 (partition), 30 of 30 and 19 of 20 (top) | `signoff run --only design,bench,coverage,mutants` |
-| Memory BIST, scan shift, four-state after reset on the final netlist | pass | pass at both levels (17 partition chains, 144 top chains) | `make gatesim`, partition run 7, top run 3 |
-| DRC, LVS, routing | kit rules | clean at both levels (DRC of the top on the 220 windows that sign-off samples) | partition run 7; top run 3 |
+| Memory BIST, scan shift, four-state after reset on the final netlist | pass | pass at both levels (17 partition chains, 144 top chains) | `make gatesim`, partition run 12, top run 3 |
+| DRC, LVS, routing | kit rules | clean at both levels (DRC of the top on the 220 windows that sign-off samples) | partition run 12; top run 3 |
 | Flat timing across both levels | setup and hold >= 0 | setup -49.3 ps at SS, hold -8.9 ps at FF, all on PHY inputs | `scripts/flat_timing.tcl`, top run 3 |
 
-Partition run 7 is the partition of record (`runs/second_pass.rst`), built
-with `make bmm_chan-final` from RTL `cc1fe98`; its ECO stage ran the script
-of `9c6f44e` with 6 threads, so a rebuild from a later commit repeats it only
-approximately. Top run 3 (`runs/third_pass.rst`) was built on run 7's views
+Partition run 12 is the partition of record (`runs/closure.rst`), built
+with `make bmm_chan-views` at `40fbeec` with 8 threads, from the clock tree
+onwards on the placement of the earlier runs of the same scripts. Top run 3 (`runs/third_pass.rst`) was built on run 7's views
 with 8 threads. Timing is sign-off's, on extracted
 parasitics with 5% OCV and the 28 ps and 8 ps uncertainties, one corner a
 session. The SRAM Liberty is typical only, so SRAM paths carry a 10% derate
@@ -125,9 +131,15 @@ holding sign-off's partition power in mW, to match sign-off's figures.
   No port shows any of them.
 - The runs of record predate the PHY budget with OCV shares (design review
   L3 and C1 to C8), so top run 3's PHY inputs miss setup and hold together.
-- The partition's ungated `clk_regs` tree arrives up to 21.2 ps after the
-  mean at FF in run 11, so `u_ctrl.owned` and the valid registers miss the
-  10 ps port-register target.
+- Partition run 12's hold at FF (+0.3 ps) and clock slew at TT (59.97 ps
+  against 60 ps) lie at their limits, and flat timing has not been run on it.
+- Raising leaves on to the root net of the partition's `clk_regs` branch
+  slowed that branch once routed (setup at global route -106.2 ps against
+  -61.8 ps in run 11); the ECO recovered it.
+- The top's trunk taps at partitions 0 and 1 come some 20 ps after the
+  others once routed (top run 5), and their PHY outputs and inputs miss.
+- Top run 6's ECO stopped with DRT-0206 on the held port net `scan_out_138`,
+  which no repaired cell touched; the cause is not found.
 - An ECO round that follows another in the same OpenROAD session stopped
   with a segmentation fault in `repair_timing` on partition runs 10 and 11,
   so each round runs in a session of its own.
@@ -137,6 +149,6 @@ holding sign-off's partition power in mW, to match sign-off's figures.
 
 `signoff/pending` lists what sign-off and the project's own checks fail on
 the runs of record, with figures. The next work is a top run on partition
-run 11's views (or its successor) to show the PHY window with both budgets,
-the partition's hold at FF and its `clk_regs` port registers, and then one
-`make signoff` from a clean checkout.
+run 12's views with the partition insertion read correctly, the trunk taps
+balanced on their routed delays, and the ECO's DRT-0206 on held port nets
+understood; then flat timing and one `make signoff` from a clean checkout.
