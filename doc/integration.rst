@@ -415,7 +415,10 @@ The following stand in ``signoff/pending`` with their figures and causes.
   111.3 ps at TT on 87 pins against 60 ps (top run 3).
 * The top's IR share on VDD and both levels' clock-buffer IR shares.
 * The partition's port-register skew, 12.1 ps at FF against 10 ps at
-  ``u_ctrl.owned`` (partition run 7).
+  ``u_ctrl.owned`` (partition run 7). Partition run 12 (``40fbeec``, now the
+  partition of record) meets it at 8.7 ps and passes sign-off, but no top
+  has been routed on its views, so the partition figures in this guide stay
+  those of run 7, on whose views top run 3 stands.
 * No sign-off record for the top.
 
 Each sign-off mode holds ``test_mode``, ``scan_en`` and ``mbist_mode``
