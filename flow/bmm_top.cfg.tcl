@@ -54,8 +54,6 @@ set max_routing_layer M7
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_layers {M4 M5 M6 M7}
-# layers of the trunk: its runs along the strip on M6, its drops on M7
-set trunk_layers M6-M7
 # largest leaf cluster, in um
 set clock_cluster_diameter 25
 

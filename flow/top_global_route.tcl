@@ -117,7 +117,6 @@ foreach line [split [exec cat $report_dir/global_route.txt] "\n"] {
 # first pass left 1,029 Rect Only and 2,251 short markers on M6 where the
 # wide runs met their vias, against none at the default width; and the trunk
 # estimate that the top's tree is balanced with is M6 at the default width.
-set tech [ord::get_db_tech]
 
 # move the trunk's guides to M6 and M7
 # The global router gives its clock layers to every net that the timer finds
