@@ -247,13 +247,13 @@ if {[violations_left] && $round < $max_rounds && !$stopped_round} {
     puts "eco: round [expr {$round + 1}] routes $freed nets of cells without pin access again"
   }
 
-  # end on the last routed database where the router stops
+  # report from the last routed database where the router stops
   # The router has stopped with DRT-0206 on untouched, held port nets (top
   # runs 6 and 7, scan outputs at the north edge), after which the database
-  # holds the round's cells without their wires. The ECO then ends on the
-  # database that this round started from.
+  # holds the round's cells without their wires. The stage then reports the
+  # database that this round started from and fails.
   if {$code} {
-    puts "check: the router stopped in round [expr {$round + 1}] ($message), so the ECO ends on the database of round $round"
+    puts "check: the router stopped in round [expr {$round + 1}] ($message), so the ECO stops on the database of round $round"
     exec env ECO_ROUND=[list $round {*}$counts_before [expr {$round + 1}]] ECO_DATABASE=$database LEVEL=$env(LEVEL) \
       BUILD_DIR=$build_dir THREADS=$env(THREADS) openroad -no_init -exit flow/eco.tcl >@ stdout 2>@ stderr
     exit
@@ -276,7 +276,10 @@ if {[violations_left] && $round < $max_rounds && !$stopped_round} {
 }
 
 # write the result and its report
-write_stage eco
+# A router stop leaves that round's repair undone, so the stage keeps the
+# database under another name and fails once the report is written.
+set stage_name [expr {$stopped_round ? "eco_stopped" : "eco"}]
+write_stage $stage_name
 file copy -force $build_dir/eco_$round.spef $build_dir/eco.spef
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $report_dir/eco_setup_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $report_dir/eco_hold_paths.txt
@@ -294,3 +297,7 @@ puts $report "hold_wns_ps_slow [sta::format_time [sta::worst_slack_scene slow mi
 puts $report "slew_violations [sta::max_slew_violation_count]"
 puts $report "capacitance_violations [sta::max_capacitance_violation_count]"
 close $report
+
+if {$stopped_round} {
+  error "eco: the router stopped in round $stopped_round, so its repair is missing; the database of round $round is $build_dir/eco_stopped.odb"
+}
