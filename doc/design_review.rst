@@ -539,9 +539,9 @@ Where the covering run has not been made, the last column says open.
        second round had stopped with DRT-0206 on ``scan_out[83]`` and
        ``scan_out[84]`` without this, and routed cleanly with it on the same
        database, which points at the held buffers' input nets but does not
-       prove it. Where the router still stops, the ECO ends on the last
-       database that routed, with a ``check:`` line. The comparison of held
-       wires is not written.
+       prove it. Where the router still stops, the ECO stage fails and
+       keeps the last database that routed as ``eco_stopped.odb``
+       (``299f1f2``). The comparison of held wires is not written.
      - top run 7
    * - C16
      - Only the port cells are locked in the ECO's detailed placement. A

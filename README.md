@@ -156,7 +156,8 @@ holding sign-off's partition power in mW, to match sign-off's figures.
   6 and 7) and with DRT-1231 on an untouched flop (top run 8). Leaving held
   cells out of the neighbour rerouting and routing a cell's nets again
   after DRT-1231 let both runs finish, but the router's cause is not found,
-  and where it still stops the ECO ends on the last routed database.
+  and where it still stops the ECO stage fails and keeps the last routed
+  database as `eco_stopped.odb`.
 - The top's own gatesim (scan shift, BIST, four-state) was last run on top
   run 3; sign-off's `gatesim` passed on top run 7.
 - An ECO round that follows another in the same OpenROAD session stopped
