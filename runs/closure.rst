@@ -534,3 +534,44 @@ cell again, up to three times, before it gives up. Run again with it, the
 ECO routed the four nets of that flop once more and went on. Its second
 round read setup -6.2 ps and hold -11.7 ps at FF, the held PHY inputs of
 ``u_chan0`` again. Run 8 was not given to sign-off.
+
+Partition run 13
+----------------
+
+Partition run 13 (``299f1f2``, 8 threads) is the first build of the
+partition from an empty build folder, ``make bmm_chan-final bmm_chan-views``
+on a clean checkout. It took 78 minutes. Its scripts are run 12's except the
+ECO, which since run 12 locks every clock-net driver, leaves held cells out
+of the neighbour rerouting, routes a cell's nets again after DRT-1231 and
+fails when the router stops. Global route repeated run 12 exactly (setup
+-106.2 ps at SS, hold -1.0 ps at FF, no overflow), so the synthesis,
+placement and tree stages repeat at a fixed thread count. The ECO took two
+rounds, changed 1,487 cells, routed 10,224 nets again and ended at setup
++2.9 ps and hold +3.0 ps in the flow, with no router violation. Sign-off
+(``signoff run signoff/bmm_chan.toml -j 6``, 12 minutes)::
+
+    SIGNOFF PASS bmm_chan: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock was not compared in this run, because the checkout had no lock to
+compare with; CI compares it on every landing.
+
+=====================================  =================  =================
+Partition, sign-off                    Run 12             Run 13
+=====================================  =================  =================
+mean clock arrival, SS / FF            211.1 / 140.0 ps   210.7 / 139.8 ps
+setup at SS                            +5.7 ps            +3.6 ps
+hold at FF                             +0.3 ps            +0.2 ps
+port-register skew at SS (limit        35.5 ps            34.8 ps
+47.05 ps)
+port registers at FF (own check,       8.7 ps             9.0 ps
+10 ps)
+clock slew at TT (limit 60 ps)         60.0 ps            57.0 ps
+power, workload at TT                  29.4 mW            29.4 mW
+IR drop, worst rail                    0.468%             0.468%
+SLVT share                             6.5%               6.5%
+=====================================  =================  =================
+
+Utilization by the stated basis is 52.62%. Scan shift (17 chains), memory
+BIST and the four-state run pass on the final netlist (``make
+gatesim-bmm_chan``). Run 13 is the partition of record, and the top runs
+from here on read its views. Run 12's databases no longer exist.
