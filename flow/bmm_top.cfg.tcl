@@ -36,10 +36,9 @@ set strip_height 12.15
 set macro_halo 0.0
 set tap_distance 25
 
-# M6 tracks at each row's middle keep the trunk on M6, but with them top run 8
-# routed each trunk net's west half on a row near the north edge and its taps
-# came 35 ps apart, so they stay off until the trunk is held to its own row.
-set m6_row_tracks 0
+# M6 tracks at each row's middle keep the trunk on M6, and global routing then
+# holds each trunk net to the gcell row of the trunk buffers.
+set m6_row_tracks 1
 
 # pictures: the whole die and its west end with partition 0
 set detail_area {0 0 200 80}

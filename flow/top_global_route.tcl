@@ -133,7 +133,7 @@ foreach line [split [exec cat $report_dir/global_route.txt] "\n"] {
 set tech [ord::get_db_tech]
 set layer_map [dict create M4 M6 M5 M7]
 set moved_guides 0
-foreach net [[ord::get_db_block] getNets] {
+foreach net [expr {$m6_row_tracks ? {} : [[ord::get_db_block] getNets]}] {
   if {![regexp $trunk_pattern [$net getName]]} {
     continue
   }
@@ -170,7 +170,84 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-puts "global_route: $moved_guides trunk guides moved from M4 and M5 to M6 and M7"
+
+# hold each trunk net to the trunk's own row
+# With an M6 track at every row's middle, the moved guides still let top run 8
+# take each branch's west half to a row near the north edge, where it had
+# 27.3 fF against the east half's 23.0 fF, and its taps came 35 ps apart. So
+# the guides are drawn again: a stack from M1 to M6 at each pin, one M6 run
+# along the gcell row of the trunk buffers, and M7 drops at the pins of other
+# rows (the root and the partition drivers).
+proc gcell_index {starts value} {
+  set index 0
+  foreach start $starts {
+    if {$start > $value} {
+      break
+    }
+    incr index
+  }
+  return [expr {$index - 1}]
+}
+
+proc gcell_box {column row} {
+  global grid_xs grid_ys die_box
+  set x0 [lindex $grid_xs $column]
+  set y0 [lindex $grid_ys $row]
+  set x1 [expr {$column + 1 < [llength $grid_xs] ? [lindex $grid_xs $column + 1] : [$die_box xMax]}]
+  set y1 [expr {$row + 1 < [llength $grid_ys] ? [lindex $grid_ys $row + 1] : [$die_box yMax]}]
+  return [odb::new_Rect $x0 $y0 $x1 $y1]
+}
+
+proc add_guide {net layer via column row {term 0}} {
+  global tech
+  set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [gcell_box $column $row] 0]
+  if {$term} {
+    $guide setIsConnectedToTerm 1
+  }
+}
+
+if {$m6_row_tracks} {
+  set block [ord::get_db_block]
+  set die_box [$block getDieArea]
+  set grid_xs [[$block getGCellGrid] getGridX]
+  set grid_ys [[$block getGCellGrid] getGridY]
+  set trunk_y [[[$block findInst clk_trunk_1] getBBox] yCenter]
+  set trunk_gcell_row [gcell_index $grid_ys $trunk_y]
+  set held_nets 0
+  foreach net [$block getNets] {
+    if {![regexp $trunk_pattern [$net getName]]} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    set columns {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set column [gcell_index $grid_xs [$box xCenter]]
+      set row [gcell_index $grid_ys [$box yCenter]]
+      lappend columns $column
+      foreach {layer via} {M1 M2 M2 M3 M3 M4 M4 M5 M5 M6} {
+        add_guide $net $layer $via $column $row 1
+      }
+      if {$row != $trunk_gcell_row} {
+        add_guide $net M6 M7 $column $row 1
+        set step [expr {$trunk_gcell_row > $row ? 1 : -1}]
+        for {set drop $row} {$drop != $trunk_gcell_row} {incr drop $step} {
+          add_guide $net M7 M7 $column $drop
+        }
+        add_guide $net M7 M6 $column $trunk_gcell_row
+      }
+    }
+    for {set column [tcl::mathfunc::min {*}$columns]} {$column <= [tcl::mathfunc::max {*}$columns]} {incr column} {
+      add_guide $net M6 M6 $column $trunk_gcell_row
+    }
+    incr held_nets
+  }
+  puts "global_route: $held_nets trunk nets held to gcell row $trunk_gcell_row"
+} else {
+  puts "global_route: $moved_guides trunk guides moved from M4 and M5 to M6 and M7"
+}
 report_trunk_layers $report_dir/global_route_trunk.txt
 
 if {$overflow != 0} {
