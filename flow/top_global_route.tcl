@@ -171,13 +171,16 @@ foreach net [expr {$m6_row_tracks ? {} : [[ord::get_db_block] getNets]}] {
   }
 }
 
-# hold each trunk net to the trunk's own row
+# give each trunk net one gcell row of its own
 # With an M6 track at every row's middle, the moved guides still let top run 8
 # take each branch's west half to a row near the north edge, where it had
-# 27.3 fF against the east half's 23.0 fF, and its taps came 35 ps apart. So
-# the guides are drawn again: a stack from M1 to M6 at each pin, one M6 run
-# along the gcell row of the trunk buffers, and M7 drops at the pins of other
-# rows (the root and the partition drivers).
+# 27.3 fF against the east half's 23.0 fF, and its taps came 35 ps apart. A
+# gcell row is two cell rows tall and so holds two usable M6 tracks, too few
+# for the trunk nets that overlap at one place. So the guides are drawn again:
+# a stack from M1 to M6 at each pin, one M6 run across the net's span in a
+# gcell row that it shares with no overlapping trunk net, and M7 drops from
+# each pin to that row. Rows are given from the trunk buffers' row upwards,
+# the longest clk nets first, then ring_clk.
 proc gcell_index {starts value} {
   set index 0
   foreach start $starts {
@@ -211,40 +214,75 @@ if {$m6_row_tracks} {
   set die_box [$block getDieArea]
   set grid_xs [[$block getGCellGrid] getGridX]
   set grid_ys [[$block getGCellGrid] getGridY]
-  set trunk_y [[[$block findInst clk_trunk_1] getBBox] yCenter]
-  set trunk_gcell_row [gcell_index $grid_ys $trunk_y]
-  set held_nets 0
+  set trunk_gcell_row [gcell_index $grid_ys [[[$block findInst clk_trunk_1] getBBox] yCenter]]
+  set top_gcell_row [gcell_index $grid_ys [ord::microns_to_dbu [expr {[ord::dbu_to_microns [$die_box yMax]] - $core_margin - $row_height}]]]
+
+  # collect each trunk net's pins and span in gcells
+  set trunk_nets {}
   foreach net [$block getNets] {
     if {![regexp $trunk_pattern [$net getName]]} {
       continue
     }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend pins [list [gcell_index $grid_xs [$box xCenter]] [gcell_index $grid_ys [$box yCenter]]]
+    }
+    set columns [lmap pin $pins {lindex $pin 0}]
+    set first [tcl::mathfunc::min {*}$columns]
+    set last [tcl::mathfunc::max {*}$columns]
+    set order [expr {[string match clk_* [$net getName]] ? 0 : 1}]
+    lappend trunk_nets [list $order [expr {$last - $first}] $net $first $last $pins]
+  }
+  set trunk_nets [lsort -integer -decreasing -index 1 $trunk_nets]
+  set trunk_nets [lsort -integer -stable -index 0 $trunk_nets]
+
+  # give rows and draw the guides
+  set taken [dict create]
+  set highest_row $trunk_gcell_row
+  foreach entry $trunk_nets {
+    lassign $entry order span net first last pins
+    for {set row $trunk_gcell_row} {$row <= $top_gcell_row} {incr row} {
+      set free 1
+      foreach interval [expr {[dict exists $taken $row] ? [dict get $taken $row] : {}}] {
+        lassign $interval other_first other_last
+        if {$first <= $other_last + 1 && $last >= $other_first - 1} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        break
+      }
+    }
+    if {$row > $top_gcell_row} {
+      error "global_route: no free gcell row in the strip for [$net getName]"
+    }
+    dict lappend taken $row [list $first $last]
+    set highest_row [expr {max($highest_row, $row)}]
+
     foreach guide [$net getGuides] {
       odb::dbGuide_destroy $guide
     }
-    set columns {}
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      set column [gcell_index $grid_xs [$box xCenter]]
-      set row [gcell_index $grid_ys [$box yCenter]]
-      lappend columns $column
+    foreach pin $pins {
+      lassign $pin column pin_row
       foreach {layer via} {M1 M2 M2 M3 M3 M4 M4 M5 M5 M6} {
-        add_guide $net $layer $via $column $row 1
+        add_guide $net $layer $via $column $pin_row 1
       }
-      if {$row != $trunk_gcell_row} {
-        add_guide $net M6 M7 $column $row 1
-        set step [expr {$trunk_gcell_row > $row ? 1 : -1}]
-        for {set drop $row} {$drop != $trunk_gcell_row} {incr drop $step} {
+      if {$pin_row != $row} {
+        add_guide $net M6 M7 $column $pin_row 1
+        set step [expr {$row > $pin_row ? 1 : -1}]
+        for {set drop $pin_row} {$drop != $row} {incr drop $step} {
           add_guide $net M7 M7 $column $drop
         }
-        add_guide $net M7 M6 $column $trunk_gcell_row
+        add_guide $net M7 M6 $column $row
       }
     }
-    for {set column [tcl::mathfunc::min {*}$columns]} {$column <= [tcl::mathfunc::max {*}$columns]} {incr column} {
-      add_guide $net M6 M6 $column $trunk_gcell_row
+    for {set column $first} {$column <= $last} {incr column} {
+      add_guide $net M6 M6 $column $row
     }
-    incr held_nets
   }
-  puts "global_route: $held_nets trunk nets held to gcell row $trunk_gcell_row"
+  puts "global_route: [llength $trunk_nets] trunk nets held to gcell rows $trunk_gcell_row to $highest_row"
 } else {
   puts "global_route: $moved_guides trunk guides moved from M4 and M5 to M6 and M7"
 }
