@@ -68,6 +68,31 @@ foreach clock {clk ring_clk} {
   puts $report [format "%s_flops_ps mean %.1f min %.1f max %.1f" $clock [expr {1e12 * [dict get $means $corner]}] \
     [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops]]
 }
+
+# sum the routed length of the trunk's wires on each layer
+if {$parasitics eq "extracted"} {
+  set lengths [dict create]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![regexp {^(clk|ring_clk)_(root|trunk_\d+)_out$} [$net getName]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          continue
+        }
+        set layer [[$shape getTechLayer] getName]
+        dict incr lengths $layer [expr {max([$shape getDX], [$shape getDY])}]
+      }
+    }
+  }
+  puts $report "trunk_routed_um [join [lmap layer [lsort [dict keys $lengths]] {format "%s %.1f" $layer [ord::dbu_to_microns [dict get $lengths $layer]]}] " "]"
+}
 close $report
 foreach line [split [exec cat $report_dir/$report_name.txt] "\n"] {
   puts "$stage: $corner alone $line"
