@@ -214,7 +214,8 @@ if {$m6_row_tracks} {
   set die_box [$block getDieArea]
   set grid_xs [[$block getGCellGrid] getGridX]
   set grid_ys [[$block getGCellGrid] getGridY]
-  set trunk_gcell_row [gcell_index $grid_ys [[[$block findInst clk_trunk_1] getBBox] yCenter]]
+  set trunk_box [[$block findInst clk_trunk_1] getBBox]
+  set trunk_gcell_row [gcell_index $grid_ys [expr {([$trunk_box yMin] + [$trunk_box yMax]) / 2}]]
   set top_gcell_row [gcell_index $grid_ys [ord::microns_to_dbu [expr {[ord::dbu_to_microns [$die_box yMax]] - $core_margin - $row_height}]]]
 
   # collect each trunk net's pins and span in gcells
