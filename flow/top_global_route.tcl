@@ -236,7 +236,7 @@ if {$m6_row_tracks} {
     lappend trunk_nets [list $order [expr {$last - $first}] $net $first $last $pins]
   }
   set trunk_nets [lsort -integer -decreasing -index 1 $trunk_nets]
-  set trunk_nets [lsort -integer -stable -index 0 $trunk_nets]
+  set trunk_nets [lsort -integer -index 0 $trunk_nets]
 
   # give rows and draw the guides
   set taken [dict create]
