@@ -196,8 +196,8 @@ proc gcell_box {column row} {
   global grid_xs grid_ys die_box
   set x0 [lindex $grid_xs $column]
   set y0 [lindex $grid_ys $row]
-  set x1 [expr {$column + 1 < [llength $grid_xs] ? [lindex $grid_xs $column + 1] : [$die_box xMax]}]
-  set y1 [expr {$row + 1 < [llength $grid_ys] ? [lindex $grid_ys $row + 1] : [$die_box yMax]}]
+  set x1 [expr {$column + 1 < [llength $grid_xs] ? [lindex $grid_xs [expr {$column + 1}]] : [$die_box xMax]}]
+  set y1 [expr {$row + 1 < [llength $grid_ys] ? [lindex $grid_ys [expr {$row + 1}]] : [$die_box yMax]}]
   return [odb::new_Rect $x0 $y0 $x1 $y1]
 }
 
