@@ -88,10 +88,26 @@ proc extract_to_spef {database spef} {
 # hold, and go on while it is short, to 3 ps past the level's margin.
 set eco_hold_target [expr {$hold_margin + 3}]
 
+# worst slack in ps of the endpoints that a round may repair
+# At the top, a PHY input runs from its port through the held port buffer
+# into a partition pin, so no round can change its path. Such endpoints kept
+# every top ECO going for all three rounds (top run 9 stopped in its second
+# round with DRT-1231 for it), so they are left to sign-off.
+proc repairable_slack {scene min_max limit} {
+  foreach path_end [find_timing_paths -path_delay $min_max -scenes $scene -group_path_count 10000 -endpoint_path_count 1 -slack_max $limit] {
+    set iterm [sta::sta_to_db_pin [get_property $path_end endpoint]]
+    if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock] && [[$iterm getNet] isDoNotTouch]} {
+      continue
+    }
+    return [get_property $path_end slack]
+  }
+  return $limit
+}
+
 # check timing against the targets and the electrical limits
 proc violations_left {} {
-  return [expr {[sta::worst_slack_scene slow max] < 0 || [sta::worst_slack_scene fast min] < 1e-12 * $::eco_hold_target ||
-    [sta::worst_slack_scene slow min] < 0 ||
+  return [expr {[repairable_slack slow max 0] < 0 || [repairable_slack fast min $::eco_hold_target] < $::eco_hold_target ||
+    [repairable_slack slow min 0] < 0 ||
     [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
 }
 
