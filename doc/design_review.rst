@@ -522,7 +522,10 @@ Where the covering run has not been made, the last column says open.
      - End the ECO with a ``check:`` line when its last round leaves setup
        or hold short of the target, and judge the rounds only on endpoints
        that they may repair, leaving the PHY port paths to the partition.
-     - open (the next ECO on either level)
+       ``ec03eab`` does the second: an endpoint on a partition pin whose
+       net is held no longer keeps the rounds going. The ``check:`` line is
+       not written.
+     - top run 9 (partly open)
    * - C15
      - The ECO holds each port net and the cells on it, but not those
        cells' other nets. The top's PHY port buffers have both nets held

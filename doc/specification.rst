@@ -468,8 +468,12 @@ The channels are 10.044 um wide, because the partition origins sit on a
 Top signals use M2 to M7, and M8 and M9 carry only power. ``clk`` enters at
 the north centre, and an H-tree in the north strip reaches the eight
 partition clock pins at equal delay. Its horizontal runs lie on M6, whose
-resistance is about half that of M4 and M5, and its drops on M7, because the
-global router keeps every clock net that drives no register on M6 and M7.
+resistance is about half that of M4 and M5, and its drops on M7. After global
+routing each trunk net is given one gcell row of its own near the trunk
+buffers, shared only with trunk nets that it does not overlap, so that both
+halves of every branch run in the same row. The top's M6 tracks stand at the
+middle of each row, because the grid's M6 landings on the rails under the M7
+straps leave room for a wire on the platform's tracks in only some rows.
 The trunk is buffered with SLVT ``BUFx24`` only at its branch points and once
 more on each 342 um run from the centre, since a 171 um run of M6 takes about
 as long as a buffer stage. Every path from the root to a partition pin
@@ -536,42 +540,49 @@ uncertainty is 28 ps for setup and 8 ps for hold.
 =======================================  ============  ============
 Item                                     SS (setup)    FF (hold)
 =======================================  ============  ============
-trunk from the clock port to a            262 ps        173 ps
-partition pin
-partition tree, pin to registers          230 ps        148 ps
-top reference register (mean)             492 ps        321 ps
-shared path (port, root, first trunk      60 ps         45 ps
+trunk from the clock port to a           317.6 to      238.0 to
+partition pin                            325.3 ps      244.7 ps
+partition tree, pin to registers         210.7 ps      139.8 ps
+(mean)
+top reference register (mean)            533.6 ps      369.7 ps
+shared path (port, root, first trunk     54.9 ps       34.8 ps
 buffer)
-OCV at the top, partition views           32 ps         20 ps
-underated: 5% of (492 + 262 - 2 x 60)
-OCV inside the partition: 5% of           17 ps         10 ps
-(2 x 230 - 2 x 60)
-OCV across both, flat:                    43 ps         28 ps
-5% of (2 x 492 - 2 x 60)
-top port buffer and wire                  40 ps         14 ps
+OCV at the top, partition views          37.4 ps       27.2 ps
+underated: 5% of (533.6 + 325.3 -
+2 x 54.9), at FF of (369.7 + 244.7 -
+2 x 34.8)
+OCV inside the partition: 5% of          19.1 ps       12.0 ps
+(2 x 210.7 - 2 x 20), at FF of
+(2 x 139.8 - 2 x 20)
+OCV across both, flat: 5% of             48.0 ps       34.2 ps
+(533.6 + 325.3 + 210.7 - 2 x 54.9),
+at FF of (369.7 + 244.7 + 139.8 -
+2 x 34.8)
+top port buffer and wire                 40 ps         14 ps
 =======================================  ============  ============
 
-The figures of the first four rows are clock-tree estimates of the trial
-runs that chose the structure above (``runs/closure.rst``). Partition run 11
-measured 204.2 ps at SS and 136.6 ps at FF for the partition tree. The top's
-routed trunk (top run 4) came out at 426.7 to 497.9 ps at SS, because the
-router put the H-tree's equal branches on different layers, so the window
-holds only once the trunk is routed as planned.
+The figures are those of partition run 13 and top run 9, read by the flow
+with one corner loaded (``runs/closure.rst``). The trunk's runs lie on M6,
+one gcell row to each trunk net, and its eight taps come within 7.7 ps of
+each other at SS and 6.6 ps at FF. The clock-tree estimates that chose
+this structure had 262 ps and 173 ps for the trunk at a width of 0.288 um,
+which the router could not take, and 230 ps and 148 ps for the partition.
 
 The partition's budget follows from the top's share. The partition's own
-check already charges OCV on its own tree, about 21 ps at SS and 13 ps at FF
-(a shared path of pin and root, about 20 ps), while flat timing charges
-about 47 ps and 32 ps when the top's reference register lies across the
-centre from the partition, sharing only the clock port and the root (23 ps
-and 20 ps). For setup, 612 ps outside the top pin, the top's port buffer and
-the rest of flat timing's OCV give 612 + 40 + 26 = 678 ps, rounded up to
-680 ps outside the partition pin, which leaves 941 - 680 - 28 = 233 ps
-inside for the partition's own OCV, the register's setup time and the input
-path with its hold buffers. For hold, data may reach the partition pin
-32 - 13 - 14 = 5 ps before the partition's mean clock edge. The minimum port
-delay is -12 ps, because the trunk's wires keep most of their delay at FF.
-The partition repairs hold against it, and the top adds no hold buffers to
-the PHY ports.
+check charges OCV on its own tree (19.1 ps at SS, 12.0 ps at FF, with a
+shared path of pin and root of about 20 ps), while flat timing charges
+48.0 ps and 34.2 ps when the top's reference register lies across the
+centre from the partition. For setup, 612 ps outside the top pin, the top's
+port buffer and the rest of flat timing's OCV give 612 + 40 + 28.9 =
+680.9 ps outside the partition pin. The budget gives the partition 680 ps
+outside, so 941 - 680 - 28 = 233 ps inside for the partition's own OCV, the
+register's setup time and the input path with its hold buffers, and flat
+timing reads 0.9 ps less than the partition's own check on a partition
+across the centre. The 680 ps were set from the estimates, which gave a
+top share of 26 ps. For hold, data may reach the partition pin
+34.2 - 12.0 - 14 = 8.2 ps before the partition's mean clock edge, and the
+minimum port delay of -12 ps leaves 3.8 ps of that. The partition repairs
+hold against it, and the top adds no hold buffers to the PHY ports.
 Outputs take the same figures, because the output register and the top's
 reference register stand in the same relation. The partition repairs hold
 with no margin beyond the budget.

@@ -575,3 +575,57 @@ Utilization by the stated basis is 52.62%. Scan shift (17 chains), memory
 BIST and the four-state run pass on the final netlist (``make
 gatesim-bmm_chan``). Run 13 is the partition of record, and the top runs
 from here on read its views. Run 12's databases no longer exist.
+
+Top run 9: one gcell row for each trunk net
+-------------------------------------------
+
+A gcell of the top's global router is two cell rows tall, so with the M6
+tracks at each row's middle it holds two usable M6 tracks. Up to eight trunk
+nets of both clocks overlap at one place along the strip, so a guide of the
+trunk's own row alone cannot hold them, and the router of top run 8 spread
+them over the strip as it chose. Top run 9 (``4b04b1e``, merged into main as
+``212a3e2``, 8 threads) draws the trunk's guides again after global
+routing. Each trunk net gets a stack from M1 to M6 at each of its pins, one
+M6 run across its span in a gcell row that no overlapping trunk net shares,
+and M7 drops from its pins to that row. Rows are given from the trunk
+buffers' row upwards, the longest ``clk`` nets first, then ``ring_clk``.
+The 36 trunk nets took gcell rows 118 to 125, the lowest 4.3 um of the
+strip, and both halves of every branch lie in one row. The M6 tracks at each
+row's middle are on (``m6_row_tracks``).
+
+The top was built on partition run 13's views from an empty top build
+folder by ``make bmm_top-final bmm_top-views``. Detailed routing took 57
+minutes and ended with no violation. On the routed database, with each
+corner alone in its session (``flow/top_timing.tcl``):
+
+=====================================  =================  =================
+Routed top, before the ECO             Run 7              Run 9
+=====================================  =================  =================
+trunk on M4, of the whole trunk        1,328 of 4,629 um  7 of 4,554 um
+``clk`` partition pins at SS           326.8 to 349.5 ps  317.5 to 325.2 ps
+``clk`` partition pins at FF           247.3 to 267.4 ps  238.0 to 244.6 ps
+spread at SS / FF                      22.8 / 20.1 ps     7.6 / 6.6 ps
+setup at SS / hold at FF               n/a                +3.3 / +3.8 ps
+=====================================  =================  =================
+
+Run 7's columns are its final one-corner figures, which its ECO did not
+change on the clock nets. The trunk's remaining 7 um of M4 and 40 um of M5
+are the climbs from the buffer pins to M6. The ``ring_clk`` pins lie
+16.7 ps apart at SS, which no check of that 8 ns clock reads.
+
+The ECO's first round read setup +0.7 ps and hold +1.5 ps at FF in the flow
+and routed cleanly, but hold stayed under the rounds' 9 ps target on the
+PHY inputs, which no round may repair, so a second round followed. Its
+router stopped on two flops beside new hold buffers::
+
+    [ERROR DRT-1231] Pin gen_agent\[4\].u_agent.left\[7\]/SE does not have access point
+    [ERROR DRT-1231] Pin gen_agent\[4\].u_agent.sch_window\[0\]/SE does not have access point
+
+and, after the seven nets of those flops were routed again, ended with 696
+violations that no later iteration changed (369 shorts, 231 end-of-line
+keep-outs, 38 spacing, the rest cut spacing), many of them shorts of
+signal wires on M3 with the grid's VDD and VSS stacks. The run was stopped
+in its third round. ``ec03eab`` ends the rounds on the endpoints that they
+may repair (design review C14), so that the PHY inputs no longer call for
+rounds that cannot help them, and the top's ECO was run again from the same
+routed database.
