@@ -439,9 +439,12 @@ Where the covering run has not been made, the last column says open.
        tree. Either the partition takes about 686 ps outside for setup
        (227 ps inside), or the trunk comes down to about 263 ps at SS, the
        most that 680 ps allows with run 12's tree. The hold allowance is
-       set from the routed taps.
-     - open (flat timing at SS and FF on a top routed on partition run
-       12's views)
+       set from the routed taps. The specification's window now uses
+       partition run 13 and top run 9 (``b5350f3``): the top's share is
+       28.9 ps at SS against the budget's 26 ps, and the partition's 680 ps
+       were not raised.
+     - top run 9: the top's sign-off meets setup and hold on every PHY
+       port, flat timing misses setup by 12.3 ps at SS (open)
    * - C10
      - Moving the trunk's guides to M6 does not keep its wires there. The
        top's M2-to-M7 stacks land a 0.544 x 0.054 um M6 pad at every rail
@@ -461,10 +464,12 @@ Where the covering run has not been made, the last column says open.
      - The top's floorplan makes its M6 tracks at a third of the row
        height, offset to each row's middle, so every row has one track
        0.135 um from both rails. Drawing the trunk by hand was not needed.
-       A report of the routed layers after detailed routing is not yet in
-       the flow.
+       Each trunk net then gets a gcell row of its own (``212a3e2``), and
+       the top's timing report sums the routed trunk on each layer
+       (``912236b``).
      - trunk-only routes of top run 7's guides (17 um of 4,359 um on M4
-       against 1,326 um), top run 8
+       against 1,326 um), top run 8, top run 9 (7 um of 4,554 um on M4,
+       taps 7.7 ps apart at SS)
    * - C11
      - The top's flops are balanced to the midpoint of the partition
        view's earliest and latest register, while the partition counts its

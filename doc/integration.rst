@@ -336,28 +336,25 @@ Figures that will change
 
 Times are in ps from a rising edge at the level's own ``clk`` pin.
 
-Partition run 7 (``9c6f44e``):
+Partition run 13 (``299f1f2``):
 
 ==========================================  ==============  ==============  ==============
 Figure                                      SS              TT              FF
 ==========================================  ==============  ==============  ==============
-``clk`` mean register arrival               275.7           202.1           160.9
-``clk`` register arrival, range             263.2 to 303.7  190.3 to 222.8  149.6 to 180.1
-``clk`` clock-tree-path arcs, min           221.3, 251.7    164.8, 176.8    132.7, 137.1
-``clk`` clock-tree-path arcs, max           283.4, 314.3    211.4, 225.0    172.3, 179.9
-``ring_clk`` mean register arrival          75.6            55.4            44.4
-PHY port registers from the mean            -10.1 to +14.1                  -7.4 to +12.1
-``phy_rdata`` must be stable                61.5 to 163.4                   65.2 to 114.8
-``phy_wdata`` clock to output at 5.76 fF    374.7 to 412.5                  211.0 to 231.2
-worst setup and hold slack                  +21.8                           +6.3
+``clk`` mean register arrival               210.7                           139.8
+``clk`` register arrival, range             186.7 to 240.7                  122.6 to 174.6
+``clk`` clock-tree-path arcs, min           170.2, 176.9    133.3, 137.1    114.4, 116.5
+``clk`` clock-tree-path arcs, max           235.5, 257.7    193.8, 206.4    173.6, 181.5
+PHY port registers from the mean            -10.5 to +13.9                  -9.0 to +5.8
+worst setup and hold slack                  +3.6                            +0.2
 ==========================================  ==============  ==============  ==============
 
 ================================  ============================  =============
-IR drop at 28.9 mW                Measured                      Share
+IR drop at 29.4 mW                Measured                      Share
 ================================  ============================  =============
-every rail                        0.662% (VDD)                  0.8%
-clock buffers                     0.662% at an SRAM clock       0.5%
-                                  buffer
+every rail                        0.468% (VSS)                  0.8%
+clock buffers                     0.468% at                     0.5%
+                                  ``clkbuf_leaf_37_clk_regs``
 ================================  ============================  =============
 
 Top run 3 (``45db2b4``) on partition run 7:

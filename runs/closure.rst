@@ -629,3 +629,20 @@ in its third round. ``ec03eab`` ends the rounds on the endpoints that they
 may repair (design review C14), so that the PHY inputs no longer call for
 rounds that cannot help them, and the top's ECO was run again from the same
 routed database.
+
+Run again at ``ec03eab``, the rounds still went on after the first: some
+endpoint that a round may repair stayed under the 9 ps hold target at FF,
+and the second round repeated the same repair and the same DRT-1231. The
+first round's database (setup +0.7 ps, hold +1.5 ps at FF in the flow, no
+slew miss, routed with no violation) was therefore copied by hand to
+``eco.odb`` while the second round ran, the stage was stopped, and ``make
+bmm_top-final bmm_top-views`` went on from it with ``-o`` on that file and on
+the partition's databases. ``make`` from a clean checkout does not give this
+database yet: it runs the second round and ends with the router's 696
+violations. Top run 9's ECO is therefore not reproducible by ``make``, and the
+partition's ECO, run again at ``ec03eab``, gave the same report and the same
+final DEF as at ``299f1f2``.
+
+With each corner alone, the final top read setup +0.7 ps at SS and hold
++4.6 ps at FF in the flow, with the taps 317.6 to 325.3 ps at SS and 238.0 to
+244.7 ps at FF.

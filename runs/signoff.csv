@@ -3,17 +3,17 @@ bmm_chan,bench_checker_slices,24
 bmm_chan,bench_point_cycles,768
 bmm_chan,bench_sweep_end_ns,6597
 bmm_chan,bench_sweep_start_ns,816
-bmm_chan,cell_area_um2,4655.5
+bmm_chan,cell_area_um2,4654.61
 bmm_chan,core_area_um2,10085
 bmm_chan,die_area_um2,10326.8
 bmm_chan,excepted_endpoints,458
 bmm_chan,exceptions,9
-bmm_chan,hold_slack_ns,0.000251
+bmm_chan,hold_slack_ns,0.000233
 bmm_chan,max_delays_ns,10.941
 bmm_chan,period_ns,0.941
 bmm_chan,point_throughput,18432
-bmm_chan,power_mw,29.4314
-bmm_chan,setup_slack_ns,0.0057
+bmm_chan,power_mw,29.4062
+bmm_chan,setup_slack_ns,0.0036
 bmm_chan,synth_cells,24615
 bmm_chan,timed_endpoints,47062
-bmm_chan,wire_length_um,185256
+bmm_chan,wire_length_um,184662

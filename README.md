@@ -10,34 +10,29 @@ two levels in ASAP7 at 1.0625 GHz: the channel partition `bmm_chan`, hardened
 once and placed eight times, and the top `bmm_top` with the quiesce scheduler,
 guard check, event queue and the first node of the register ring.
 
-![bmm_chan, routed](runs/bmm_chan_final.png)
+![bmm_top with its eight partitions, routed](runs/bmm_top_final.png)
 
-The design is not signed off. Partition run 12 (`40fbeec`) is the partition
-of record: it passes `signoff run signoff/bmm_chan.toml` (SIGNOFF PASS, its
-figures in `runs/signoff.csv`) and the partition's own checks (port
-registers, clock-buffer IR, utilization, SLVT share, scan shift, BIST and
-four-state on the final netlist). Top run 7 (`7ea8719`) is the top of record,
-the first built on run 12's views. It passes every sign-off check but
-`slack`: setup misses by 6.1 ps at SS on 69 PHY inputs and hold by 3.4 ps at
-FF on 51, and flat timing across both levels reads -18.2 ps and -7.9 ps,
-all on `phy_rdata`. The top's clock slew, port-register skew and IR drop,
-and the clock-buffer IR summed over both levels, now pass. Each miss stands
-in `signoff/pending` with its figure and cause.
+The design is not signed off. Partition run 13 (`299f1f2`, built from an
+empty build folder) is the partition of record: it passes `signoff run
+signoff/bmm_chan.toml` (SIGNOFF PASS, its figures in `runs/signoff.csv`) and
+the partition's own checks (port registers, clock-buffer IR, utilization,
+SLVT share, scan shift, BIST and four-state on the final netlist). Top run 9
+(`ec03eab`, merged as `212a3e2`) is the top of record, built on run 13's
+views. {TOP_VERDICT} Flat timing across both levels still misses setup by
+12.3 ps at SS on PHY inputs into the partitions' early port registers, and
+the top's own clock-buffer IR share (1.1%) was last measured on top run 7.
+Each miss stands in `signoff/pending` with its figure and cause.
 
 The closure runs of `runs/closure.rst` cut the clock insertion and restate
-the PHY budget with each level's share of OCV. Partition run 12 takes the
-mean clock arrival from 275.7 to 211.1 ps at SS, brings the PHY port
-registers within 8.7 ps of the mean at FF by balancing their clock leaves,
-and the worst IR drop from 0.662% to 0.468%. The top's trunk of seven SLVT
-`BUFx24` stages puts the partition clock pins at 329 to 336 ps at SS in the
-tree's estimate (top run 3: about 500 ps), and the top's mean clock arrival
-came to 553.0 ps at SS against about 760 ps. Routed, the taps still lie
-22.8 ps apart, and that spread is what the PHY inputs miss by: setup at the
-early partitions, hold at the late ones. The router ran a third of the trunk
-on M4 because the grid's M6 landings leave usable M6 tracks in some rows
-only. Mid-row M6 tracks keep the whole trunk on M6 (top run 8), but the
-router then chose rows of unequal load for the two halves of each branch,
-so the next step holds every trunk run to the trunk's own row.
+the PHY budget with each level's share of OCV. The partition's mean clock
+arrival came down from 275.7 to 210.7 ps at SS, with its PHY port registers
+within 9.0 ps of the mean at FF. The top's trunk of seven SLVT `BUFx24`
+stages runs on M6, each trunk net in a gcell row of its own over M6 tracks
+at every row's middle, and its routed taps lie 7.7 ps apart at SS (top run
+7: 22.8 ps, with a third of the trunk on M4). That closed the top's PHY
+inputs at SS and FF. Top run 9's ECO had to end by hand after its first
+round, because its second round's router left 696 violations after a
+DRT-1231 stop, so `make` does not yet reproduce the top of record.
 
 The RTL is frozen at `cc1fe98`, with one later change: each channel's agent
 registers `mbist_mode` for its partition (`fa87bd2`), so that the pin is timed
@@ -47,32 +42,32 @@ in `func`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, partition | 941 ps, setup slack >= 0 | +5.7 ps, every mode | sign-off, partition run 12, `40fbeec` |
-| Core clock at SS, top | 941 ps, setup slack >= 0 | -6.1 ps on 69 PHY inputs (`phy_rdata`); outputs met | top sign-off, run 7, `7ea8719` |
-| Hold at FF | >= 0 | +0.3 ps (partition); -3.4 ps on 51 PHY inputs at FF, met at SS and TT (top) | partition run 12; top run 7 |
-| Slew, capacitance | Liberty limits | met at both levels; clock slew 59.97 ps (partition) and 42.0 ps (top) at TT against 60 ps | partition run 12; top run 7 |
+| Core clock at SS, partition | 941 ps, setup slack >= 0 | +3.6 ps, every mode | sign-off, partition run 13, `299f1f2` |
+| Core clock at SS, top | 941 ps, setup slack >= 0 | {TOP_SETUP} | top sign-off, run 9, `ec03eab` |
+| Hold at FF | >= 0 | +0.2 ps (partition); {TOP_HOLD} (top) | partition run 13; top run 9 |
+| Slew, capacitance | Liberty limits | met at both levels; clock slew 57.0 ps (partition) and {TOP_SLEW} (top) at TT against 60 ps | partition run 13; top run 9 |
 | Map throughput | point_cycles x slices <= 18,432 | 768 x 24 = 18,432 | both benches, `+test=workload` |
 | Refresh-due to release | <= 7 cycles port to port | 6 | `bmm_top_tb`, every run with a refresh-due request |
-| Partition cells | estimate 23,000, ceiling 46,000 | 24,615 after synthesis | sign-off, partition run 12 |
+| Partition cells | estimate 23,000, ceiling 46,000 | 24,615 after synthesis | sign-off, partition run 13 |
 | Top's own cells | estimate 10,000, ceiling 20,000 | 20,617 after synthesis, port buffers included (sign-off's size check allows 1.5 times the ceiling) | top sign-off, run 3 |
-| Partition outline | 1:2.5, 53% utilization | die 160.704 x 64.260 um (10,327 um2), core 159.624 x 63.180 um (10,085 um2); 52.62% by the stated basis | `scripts/check_utilization.tcl`, partition run 12 |
-| Top outline | partitions in one row, channels <= 12 um | eight partitions in one row with 10.044 um channels, die 1,365.984 x 79.650 um (108,800 um2), core 1,364.904 x 78.570 um (107,240 um2), 15.1% of the top rows filled at placement | top sign-off, runs 2 and 3 |
-| SLVT share | <= 32% of cells | 6.5% (partition), 2.7% (top) | `scripts/check_vt_share.tcl`, partition run 12, top run 7 |
-| Port registers at FF | within 10 ps of the mean clock arrival | 8.7 ps (15.4 ps at SS), `u_phy_port.phy_wdata[260]` | `scripts/check_port_skew.tcl`, partition run 12 |
-| Static IR drop, rails | 3% a rail at 1.25 x power (partition 0.8%, top 1.6% at workload power) | partition 0.468% at 29.4 mW (run 12); top 1.35% (VDD) and 1.34% (VSS) at 249.5 mW | sign-off `ir`, partition run 12, top run 7 |
-| Static IR drop, clock buffers | 2% at 1.25 x power on the sum of both levels (partition 0.5%, top 1.1% at workload power) | partition 0.468% (run 12); top 1.354% at the partitions' supply pins, its own 343 clock cells within 1.1%; sum 1.459% (VSS, `u_chan3`), 0 of 4,159 over 1.6% | `scripts/check_clock_ir.tcl` and `scripts/check_clock_ir_sum.tcl` on sign-off's voltages, partition run 12, top run 7 |
+| Partition outline | 1:2.5, 53% utilization | die 160.704 x 64.260 um (10,327 um2), core 159.624 x 63.180 um (10,085 um2); 52.62% by the stated basis | `scripts/check_utilization.tcl`, partition run 13 |
+| Top outline | partitions in one row, channels <= 12 um | eight partitions in one row with 10.044 um channels, die 1,365.984 x 79.650 um (108,800 um2), core 1,364.904 x 78.570 um (107,240 um2) | top sign-off, run 9 |
+| SLVT share | <= 32% of cells | 6.5% (partition), {TOP_SLVT} (top) | `scripts/check_vt_share.tcl`, partition run 13, top run 9 |
+| Port registers at FF | within 10 ps of the mean clock arrival | 9.0 ps (13.9 ps at SS), `u_phy_port.phy_wdata[260]` | `scripts/check_port_skew.tcl`, partition run 13 |
+| Static IR drop, rails | 3% a rail at 1.25 x power (partition 0.8%, top 1.6% at workload power) | partition 0.468% at 29.4 mW (run 13); top {TOP_IR} | sign-off `ir`, partition run 13, top run 9 |
+| Static IR drop, clock buffers | 2% at 1.25 x power on the sum of both levels (partition 0.5%, top 1.1% at workload power) | partition 0.468% (run 13); {TOP_CLOCK_IR} | `scripts/check_clock_ir.tcl` and `scripts/check_clock_ir_sum.tcl` on sign-off's voltages |
 | Benches, coverage and mutants | every run passes; 90% lines and branches; mutants 85% and 70% | every run passes at both levels; mutants 28 of 30 and 20 of 20 (partition), 30 of 30 and 19 of 20 (top) | `signoff run --only design,bench,coverage,mutants` |
-| Memory BIST, scan shift, four-state after reset on the final netlist | pass | pass at both levels (17 partition chains, 144 top chains) | `make gatesim`, partition run 12, top run 3 |
-| DRC, LVS, routing | kit rules | clean at both levels (DRC of the top on the 220 windows that sign-off samples) | partition run 12; top run 7 |
-| Flat timing across both levels | setup and hold >= 0 | setup -18.2 ps at SS, hold -7.9 ps at FF, all on PHY inputs; shift and TT met | `scripts/flat_timing.tcl`, top run 7 on partition run 12 |
+| Memory BIST, scan shift, four-state after reset on the final netlist | pass | partition pass (17 chains, `make gatesim-bmm_chan`, run 13); top: sign-off's `gatesim` passes on run 9, the top's own runs were last made on top run 3 | partition run 13; top runs 3 and 9 |
+| DRC, LVS, routing | kit rules | {TOP_DRC} | partition run 13; top run 9 |
+| Flat timing across both levels | setup and hold >= 0 | setup -12.3 ps at SS on PHY inputs; hold +0.7 ps at FF; shift and TT met | `scripts/flat_timing.tcl`, top run 9 on partition run 13 |
 
-Partition run 12 is the partition of record (`runs/closure.rst`), built
-with `make bmm_chan-views` at `40fbeec` with 8 threads, from the clock tree
-onwards on the placement of the earlier runs of the same scripts. Top run 7
-was built on run 12's views with 8 threads: synthesis to detailed routing at
-`0c3917b` and the ECO at `7ea8719`, with the partition held as built. Main
-has since changed the top's floorplan and tree scripts only behind a setting
-that is off and on an error path, but a rebuild from main has not been run. Timing is sign-off's, on extracted
+Partition run 13 was built with `make bmm_chan-final bmm_chan-views` from
+an empty build folder at `299f1f2` with 8 threads, and its ECO, run again at
+`ec03eab`, gave the same report and final DEF. Top run 9 was built on run
+13's views with 8 threads by `make bmm_top-final bmm_top-views` from an
+empty top build folder, through detailed routing and the ECO's first round;
+that round's database was then taken as the ECO's result by hand (see
+above). `make signoff` has not been run as one command. Timing is sign-off's, on extracted
 parasitics with 5% OCV and the 28 ps and 8 ps uncertainties, one corner a
 session. The SRAM Liberty is typical only, so SRAM paths carry a 10% derate
 and the figures that rest on it, SRAM power and IR among them, are estimates.
@@ -141,34 +136,35 @@ holding sign-off's partition power in mW, to match sign-off's figures.
   at 1 writes the last entry at every push that meets a pop. That entry holds
   no record then, because the queue is ready only below four records, and it
   is written again before it holds one.
-- The PHY window is worked in the specification with the wide trunk's
-  estimate, not with the default-width trunk and run 12's tree (design
-  review C9).
-- Partition run 12's hold at FF (+0.3 ps) and clock slew at TT (59.97 ps
-  against 60 ps) lie at their limits. In flat timing with top run 7 the
-  worst paths reported at each corner are all PHY inputs.
-- Raising leaves on to the root net of the partition's `clk_regs` branch
-  slowed that branch once routed (setup at global route -106.2 ps against
-  -61.8 ps in run 11); the ECO recovered it.
-- The top's routed trunk taps lie 22.8 ps apart (top run 7), and the PHY
-  inputs of the early and late partitions miss setup and hold by it.
-- The ECO's router stopped with DRT-0206 on held scan output nets (top runs
-  6 and 7) and with DRT-1231 on an untouched flop (top run 8). Leaving held
-  cells out of the neighbour rerouting and routing a cell's nets again
-  after DRT-1231 let both runs finish, but the router's cause is not found,
-  and where it still stops the ECO stage fails and keeps the last routed
-  database as `eco_stopped.odb`.
-- The top's own gatesim (scan shift, BIST, four-state) was last run on top
-  run 3; sign-off's `gatesim` passed on top run 7.
+- The PHY budget of 680 ps outside the partition rests on a top share of
+  OCV of 26 ps, and the built share is 28.9 ps at SS (specification, "PHY
+  window"). Flat timing, whose reference register is a partition port
+  register near the mean of all registers, misses setup by 12.3 ps on
+  `phy_rdata` into the early port registers of the partitions, while the
+  top's own sign-off, on the partition views, meets it.
+- Partition run 13's hold at FF (+0.2 ps) lies at its limit, and flat
+  timing's hold at FF is +0.7 ps.
+- The ECO's router stops with DRT-1231 on flops beside new hold buffers
+  (top runs 8 and 9). Routing that cell's nets again lets the round finish,
+  but in top run 9's second round it left 696 violations that later
+  iterations did not change, so the top of record is the first round's
+  database, taken by hand. The ECO counts router violations but does not
+  fail on them.
+- The top's global route keeps the old guide move behind `m6_row_tracks`,
+  which is now on, so that path is no longer run.
+- The top's own gatesim (scan shift, BIST, four-state) and the top's
+  clock-buffer IR check were not rerun on top run 9; sign-off's `gatesim`
+  passes on it.
 - An ECO round that follows another in the same OpenROAD session stopped
   with a segmentation fault in `repair_timing` on partition runs 10 and 11,
   so each round runs in a session of its own.
-- `make signoff` has not been run from a clean checkout.
+- `make signoff` has not been run as one command from a clean checkout.
 
 ## Open items
 
 `signoff/pending` lists what sign-off and the project's own checks fail on
-the runs of record, with figures. The next work is a top trunk held to its
-own row on mid-row M6 tracks, so that its taps come together once routed,
-the PHY window worked again with the default-width trunk, then flat timing
-and one `make signoff` from a clean checkout.
+the runs of record, with figures. The next work is an ECO that routes its
+second round without the router's stuck violations, so that `make`
+reproduces the top of record, the partition's PHY budget raised to the
+built top share so that flat timing meets setup, and then one `make
+signoff` from a clean checkout.
