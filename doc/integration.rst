@@ -8,19 +8,18 @@ partition ``bmm_chan`` is hardened once and placed eight times inside the top
 base die serving 32 channels holds four of them.
 
 The design is not signed off. The partition passes sign-off at partition run
-7 (``9c6f44e``). The top is routed to GDS at top run 3 (``45db2b4``), built on
-run 7's views, and still misses the PHY window, clock slew, port-register skew
-and its IR share. Every figure below names its run. The figures that the
-closure runs will change (clock insertion, PHY window, IR) stand only in the
-two tables under `Figures that will change`_, and the text refers to them.
+13 (``299f1f2``). The top of record is top run 9 (``ec03eab``), built on run
+13's views. It passes sign-off, and flat timing across both levels still misses setup by 12.3 ps at SS on PHY inputs. Every figure below names its run. The figures
+that later runs may change (clock insertion, PHY window, IR) stand only in
+the two tables under `Figures that will change`_, and the text refers to
+them.
 
 Views
 -----
 
 ``make views`` writes the views of both levels from their final databases
-into ``build/bmm_chan/views`` and ``build/bmm_top/views``. It was run on
-copies of the final databases of partition run 7 and top run 3 and wrote
-every file below.
+into ``build/bmm_chan/views`` and ``build/bmm_top/views``. It wrote every
+file below for partition run 13 and top run 9.
 
 =====================  ===========================================================
 File                   Content
@@ -66,7 +65,7 @@ Outline and pins
 Partition
 ~~~~~~~~~
 
-``bmm_chan`` is 160.704 x 64.260 um (partition run 7). Its long south edge
+``bmm_chan`` is 160.704 x 64.260 um (partition run 13). Its long south edge
 faces its PHY slice. All its signal pins are on M3 and its supply pins on M6.
 Its obstructions cover M1 to M6, so the top can route over it on M7 and
 above.
@@ -89,12 +88,12 @@ supply   M6      2      ``VDD`` and ``VSS``, horizontal straps 0.288 um wide
 
 The top places the eight partitions in one row in orientation R0 with their
 PHY edge south. Partition ``c`` has its origin at x = 4.968 + 170.748c um and
-y = 2.7 um (top run 3), which leaves a 10.044 um channel between neighbours.
+y = 2.7 um (top run 9), which leaves a 10.044 um channel between neighbours.
 
 Top
 ~~~
 
-``bmm_top`` is 1,365.984 x 79.650 um (top run 3). It is placed in orientation
+``bmm_top`` is 1,365.984 x 79.650 um (top run 9). It is placed in orientation
 R0, with its south edge against the PHY.
 
 =======  ======  =====  =========================================================
@@ -121,7 +120,7 @@ Bumps and supply
 Supply enters the top only at bumps on a 50 um pitch, with VDD and VSS
 alternating in a checkerboard. The die is 79.650 um tall, so it holds two bump
 rows, 50 um apart. Sign-off feeds the grid at these bumps and nowhere else
-(top run 3).
+(top run 9).
 
 =========  ============================  ============================
 Row        VDD bump centres (x, um)      VSS bump centres (x, um)
@@ -222,8 +221,8 @@ the partition's mean clock edge, and the partition repairs hold against
 that, so the top adds no hold buffer on a PHY port (*Jabiru-BMM
 specification*, "PHY window"). Each top ``phy_`` port passes through one
 buffer to its partition pin, and the top adds no register on that path.
-Until a top run is built on the partition views of this budget, the table
-below gives the window that the top run 3 model states at the top's pins.
+Top run 9 meets this window at the top's pins in sign-off, and the table
+below gives its figures.
 
 Resets
 ------
@@ -314,8 +313,8 @@ full dwell. The benches' ``+test=workload`` run gives its activity.
 =========  ========  =============================================  ======================
 Level      Power     Note                                           Run
 =========  ========  =============================================  ======================
-partition  28.9 mW   13.6 mW of it in the SRAMs (estimate)          partition run 7, TT
-top        245 mW    eight partitions included                      top run 3, TT
+partition  29.4 mW   13.6 mW of it in the SRAMs (estimate)          partition run 13, TT
+top        249 mW  eight partitions included                      top run 9, TT
 =========  ========  =============================================  ======================
 
 The IR limits apply at 1.25 times these figures.
@@ -357,66 +356,55 @@ clock buffers                     0.468% at                     0.5%
                                   ``clkbuf_leaf_37_clk_regs``
 ================================  ============================  =============
 
-Top run 3 (``45db2b4``) on partition run 7:
+Top run 9 (``ec03eab``) on partition run 13:
 
 ==========================================  ==============  ==============  ==============
 Figure                                      SS              TT              FF
 ==========================================  ==============  ==============  ==============
-``clk`` mean arrival, top's own registers   728.1           544.8           438.3
-``clk`` arrival of those, range             694.1 to 784.0  524.2 to 571.9  425.8 to 470.7
-partition ``clk`` pins after the tree       500.1 to 505.9                  313.6 to 316.4
-``ring_clk`` mean arrival                   591.0           433.3           341.3
-``clk`` clock-tree-path arcs, min           441.2, 489.8    339.3, 362.9    280.8, 429.8
-``clk`` clock-tree-path arcs, max           789.8, 869.5    363.7, 389.4    302.3, 317.9
-``ring_clk`` clock-tree-path arcs, min      455.7, 504.1    352.2, 376.0    292.3, 341.2
-``ring_clk`` clock-tree-path arcs, max      597.5, 661.9    438.7, 465.6    315.9, 333.0
-``phy_rdata`` must be stable                464.2 to 584.3                  327.9 to 392.7
-``phy_wdata`` clock to output at 5.76 fF    857.6 to 923.1                  514.4 to 551.6
-other ``phy_`` outputs at 5.76 fF           up to 1,025.6                   up to 618.1
-worst PHY input slack                       -33.3 setup                     -6.5 hold
-                                            (444 inputs)                    (294 inputs)
-``phy_wvalid`` setup slack                  -7.9
+``clk`` mean arrival, top's own registers   533.6                           369.7
+``clk`` arrival of those, range             504.6 to 550.8                  352.3 to 385.3
+partition ``clk`` pins                      317.6 to 325.3                  238.0 to 244.7
+``ring_clk`` mean arrival                   443.5                           326.0
+``clk`` clock-tree-path arcs, min           305.7, 337.8    257.1, 281.6    344.0, 366.9
+``clk`` clock-tree-path arcs, max           318.8, 352.8    268.9, 295.7    242.6, 264.8
+``ring_clk`` clock-tree-path arcs, min      355.4, 391.4    297.0, 324.5    265.9, 288.3
+``ring_clk`` clock-tree-path arcs, max      444.9, 493.0    369.8, 405.3    330.2, 358.5
+worst PHY input slack                       +4.4 setup                 +4.6 hold
 ==========================================  ==============  ==============  ==============
 
 ================================  ============================  =============
-IR drop at 245 mW                 Measured                      Share
+IR drop at 249 mW            Measured                      Share
 ================================  ============================  =============
-every rail                        VDD 1.657% in ``u_chan3``,    1.6%
-                                  VSS 1.509%
-partition supply pins             1.657%                        1.1%
-top's own clock buffers           0.959%                        1.1%
+every rail                        VDD 1.352% in ``u_chan3``,
+                                  VSS 1.339%                 1.6%
+partition supply pins             1.352%                 1.1%
 ================================  ============================  =============
 
-Arcs are given as rise, fall. The mean arrivals and their ranges were
-measured in ``func`` with sign-off's own mean-arrival procedure, the one that
-the constraints use, on each run's final database and the SPEF of ``make
-views``. For the partition they equal sign-off's figures. The slacks are
-sign-off's. The clock-tree-path arcs, the ``phy_rdata`` windows and the
-clock-to-output times are read from each run's Liberty views. The partition
-pins are the estimate of the top's clock tree stage. The IR figures are
-sign-off's ``ir`` check and the project's clock-buffer IR script on
-sign-off's voltages.
-The FF view of the top states a larger minimum than maximum clock-tree-path
-arc for ``clk`` on the fall edge. Read those two arcs with care.
+Arcs are given as rise, fall. The mean arrivals, their ranges and the
+partition pins of the top were measured by the flow's timing report
+(``flow/top_timing.tcl``) with one corner loaded, and those of the partition
+by ``scripts/check_port_skew.tcl``, on each run's final database. The slacks
+are sign-off's. The clock-tree-path arcs are read from each run's Liberty
+views. The IR figures are sign-off's ``ir`` check and the project's
+clock-buffer IR script on sign-off's voltages. The top's FF view states a
+larger minimum than maximum clock-tree-path arc for ``clk``, and its SS and
+TT arcs lie near the partition pins rather than the top's own registers.
+Read the top's arcs with care, and balance against the mean arrivals above.
 
 Open items
 ----------
 
 The following stand in ``signoff/pending`` with their figures and causes.
 
-* The top's PHY window: setup at SS, hold at FF and the ``phy_wvalid`` outputs
-  (design review L3).
-* Flat timing across both levels: setup -49.3 ps at SS, hold -8.9 ps at FF,
-  all on PHY inputs (top run 3).
-* Top port-register skew 55.9 ps at SS against 47.05 ps, and clock slew
-  111.3 ps at TT on 87 pins against 60 ps (top run 3).
-* The top's IR share on VDD and both levels' clock-buffer IR shares.
-* The partition's port-register skew, 12.1 ps at FF against 10 ps at
-  ``u_ctrl.owned`` (partition run 7). Partition run 12 (``40fbeec``, now the
-  partition of record) meets it at 8.7 ps and passes sign-off, but no top
-  has been routed on its views, so the partition figures in this guide stay
-  those of run 7, on whose views top run 3 stands.
-* No sign-off record for the top.
+* Flat timing across both levels: setup -12.3 ps at SS on PHY inputs into
+  the partitions' early port registers (top run 9 on partition run 13). The
+  partition's 680 ps PHY budget rests on a top share of OCV of 26 ps, and
+  the built share is 28.9 ps.
+* The top's clock-buffer IR share at the partitions' supply pins, last
+  measured on top run 7 (1.354% against 1.1%); the sum over both levels
+  passes.
+* Top run 9's ECO ended by hand after its first round, so ``make`` does not
+  yet reproduce the top's final database.
 
 Each sign-off mode holds ``test_mode``, ``scan_en`` and ``mbist_mode``
 constant, so a change of one of them is not timed at either level yet.

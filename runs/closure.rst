@@ -646,3 +646,39 @@ final DEF as at ``299f1f2``.
 With each corner alone, the final top read setup +0.7 ps at SS and hold
 +4.6 ps at FF in the flow, with the taps 317.6 to 325.3 ps at SS and 238.0 to
 244.7 ps at FF.
+
+Sign-off of top run 9 (``signoff run signoff/bmm_top.toml -j 8 --record``,
+28 minutes, with partition run 13's views and GDS)::
+
+    SIGNOFF PASS bmm_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+=====================================  =================  =================
+Top, sign-off                          Run 7              Run 9
+=====================================  =================  =================
+setup at SS                            -6.1 ps, PHY       +0.7 ps, inside
+                                       inputs             the top; PHY
+                                                          inputs +4.4 ps
+hold at FF                             -3.4 ps            +4.6 ps
+port-register skew at SS (limit        24.9 ps            17.2 ps
+47.05 ps)
+clock slew at TT (limit 60 ps)         42.0 ps            51.4 ps
+power, workload at TT                  249.5 mW           249.2 mW
+IR drop, worst rail (limit 1.6%)       1.35%              1.352%
+top's clock-buffer IR at the           1.354%             1.352%
+partition pins (own check, 1.1%)
+clock-buffer IR summed over both       1.459%             1.458%
+levels (own check, 1.6%)
+flat timing, setup at SS               -18.2 ps           -12.3 ps
+flat timing, hold at FF                -7.9 ps            +0.7 ps
+=====================================  =================  =================
+
+Flat timing (``scripts/flat_timing.tcl``, both netlists and their SPEF)
+still misses setup at SS in ``func`` and ``mbist`` on ``phy_rdata`` into
+the early port registers of the partitions (``phy_rdata[1177]`` into
+``u_chan2/u_phy_port.read_data[25]``, -12.3 ps). Its reference register is
+the register nearest the mean of every register, a partition port register
+at 563.6 ps, and the top's share of OCV is 28.9 ps against the 26 ps that
+the partition's 680 ps budget allows. The partition's PHY input budget must
+take the built share. The top's own gatesim and SLVT count were not run on
+run 9. The lock was not compared in these runs, because the checkout had
+no lock to compare with.

@@ -45,6 +45,10 @@ d8dcd29    bmm_top   ECO stage, stopped  -71.9     -7,673    -60.9      0       
 40245ec    bmm_top   ECO stage, stopped  -49.0     n/a       -14.5      0         0        1,366.0 x 79.7 um, run 6     ``closure.rst``
 7ea8719    bmm_top   sign-off, run 7     -6.1      -142.8    -3.4       0         0        1,366.0 x 79.7 um            ``closure.rst``
 63ee621    bmm_top   ECO stage, run 8    -6.2      -90.6     -11.7      0         0        1,366.0 x 79.7 um, trial     ``closure.rst``
+299f1f2    bmm_chan  sign-off, run 13    +3.6      0         +0.2       0         0        160.7 x 64.3 um, of record   ``closure.rst``
+4b04b1e    bmm_top   detailed route, 9   +3.3      0         +3.8       0         0        1,366.0 x 79.7 um            ``closure.rst``
+ec03eab    bmm_top   ECO round 2, run 9  stopped   n/a       n/a        0         696      1,366.0 x 79.7 um            ``closure.rst``
+ec03eab    bmm_top   sign-off, run 9     +0.7      0         +4.6       0         0        1,366.0 x 79.7 um, record    ``closure.rst``
 =========  ========  ==================  ========  ========  =========  ========  =======  ===========================  =========================
 
 ``reruns.rst`` records reruns of the views, streaming, fill and synthesis on
