@@ -679,6 +679,6 @@ the early port registers of the partitions (``phy_rdata[1177]`` into
 the register nearest the mean of every register, a partition port register
 at 563.6 ps, and the top's share of OCV is 28.9 ps against the 26 ps that
 the partition's 680 ps budget allows. The partition's PHY input budget must
-take the built share. The top's own gatesim and SLVT count were not run on
-run 9. The lock was not compared in these runs, because the checkout had
+take the built share. The top's SLVT share is 2.8% (``scripts/check_vt_share.tcl``). The
+top's own gatesim was not run on run 9. The lock was not compared in these runs, because the checkout had
 no lock to compare with.

@@ -52,7 +52,7 @@ in `func`.
 | Top's own cells | estimate 10,000, ceiling 20,000 | 20,617 after synthesis, port buffers included (sign-off's size check allows 1.5 times the ceiling) | top sign-off, run 3 |
 | Partition outline | 1:2.5, 53% utilization | die 160.704 x 64.260 um (10,327 um2), core 159.624 x 63.180 um (10,085 um2); 52.62% by the stated basis | `scripts/check_utilization.tcl`, partition run 13 |
 | Top outline | partitions in one row, channels <= 12 um | eight partitions in one row with 10.044 um channels, die 1,365.984 x 79.650 um (108,800 um2), core 1,364.904 x 78.570 um (107,240 um2) | top sign-off, run 9 |
-| SLVT share | <= 32% of cells | 6.5% (partition), not measured on run 9 (2.7% on run 7) (top) | `scripts/check_vt_share.tcl`, partition run 13, top run 9 |
+| SLVT share | <= 32% of cells | 6.5% (partition), 2.8% (top) | `scripts/check_vt_share.tcl`, partition run 13, top run 9 |
 | Port registers at FF | within 10 ps of the mean clock arrival | 9.0 ps (13.9 ps at SS), `u_phy_port.phy_wdata[260]` | `scripts/check_port_skew.tcl`, partition run 13 |
 | Static IR drop, rails | 3% a rail at 1.25 x power (partition 0.8%, top 1.6% at workload power) | partition 0.468% at 29.4 mW (run 13); top 1.352% (VDD) and 1.339% (VSS) at 249.2 mW | sign-off `ir`, partition run 13, top run 9 |
 | Static IR drop, clock buffers | 2% at 1.25 x power on the sum of both levels (partition 0.5%, top 1.1% at workload power) | partition 0.468% (run 13); top 1.352% at the partitions' supply pins (8 of 676 cell rails over 1.1%, all partitions judged at their pins); sum over both levels 1.458% (VSS, `u_chan3`), 0 of 4,146 over 1.6% | `scripts/check_clock_ir.tcl` and `scripts/check_clock_ir_sum.tcl` on sign-off's voltages |
