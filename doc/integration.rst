@@ -400,9 +400,8 @@ The following stand in ``signoff/pending`` with their figures and causes.
   the partitions' early port registers (top run 9 on partition run 13). The
   partition's 680 ps PHY budget rests on a top share of OCV of 26 ps, and
   the built share is 28.9 ps.
-* The top's clock-buffer IR share at the partitions' supply pins, last
-  measured on top run 7 (1.354% against 1.1%); the sum over both levels
-  passes.
+* The top's clock-buffer IR share at the partitions' supply pins, 1.352%
+  against 1.1% (top run 9); the sum over both levels passes at 1.458%.
 * Top run 9's ECO ended by hand after its first round, so ``make`` does not
   yet reproduce the top's final database.
 

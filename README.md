@@ -20,7 +20,8 @@ SLVT share, scan shift, BIST and four-state on the final netlist). Top run 9
 (`ec03eab`, merged as `212a3e2`) is the top of record, built on run 13's
 views. It passes `signoff run signoff/bmm_top.toml` (SIGNOFF PASS, its figures in `runs/signoff.csv`): setup +0.7 ps at SS, hold +4.6 ps at FF, every PHY port met. Flat timing across both levels still misses setup by
 12.3 ps at SS on PHY inputs into the partitions' early port registers, and
-the top's own clock-buffer IR share (1.1%) was last measured on top run 7.
+the top's own clock-buffer IR share reads 1.352% at the partitions' supply
+pins against 1.1%, while the sum over both levels passes at 1.458%.
 Each miss stands in `signoff/pending` with its figure and cause.
 
 The closure runs of `runs/closure.rst` cut the clock insertion and restate
@@ -152,9 +153,8 @@ holding sign-off's partition power in mW, to match sign-off's figures.
   fail on them.
 - The top's global route keeps the old guide move behind `m6_row_tracks`,
   which is now on, so that path is no longer run.
-- The top's own gatesim (scan shift, BIST, four-state) and the top's
-  clock-buffer IR check were not rerun on top run 9; sign-off's `gatesim`
-  passes on it.
+- The top's own gatesim (scan shift, BIST, four-state) was not rerun on
+  top run 9; sign-off's `gatesim` passes on it.
 - An ECO round that follows another in the same OpenROAD session stopped
   with a segmentation fault in `repair_timing` on partition runs 10 and 11,
   so each round runs in a session of its own.
