@@ -233,56 +233,33 @@ if {[violations_left] && $round < $max_rounds && !$stopped_round} {
   # With -end_incremental, -congestion_report_file wrote to a garbled name in
   # the working folder, so no report is asked for.
   global_route -end_incremental
-  # route, freeing pins that lost their access
-  # A pin of an untouched cell can lose every access point to the wires
-  # around it (DRT-1231, top run 8's first round). The nets of that cell are
-  # then routed again too, up to three times.
-  set attempt 0
-  while {[set code [catch {tee -variable route_messages [list detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1]} message]]} {
-    set freed 0
-    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_messages] {
-      set inst_name [string map {\\ {}} [file dirname $pin]]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [file dirname $pin]]
-      }
-      if {$inst eq "NULL"} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr freed
-        }
-      }
-    }
-    if {$freed == 0 || [incr attempt] > 3} {
-      break
-    }
-    puts "eco: round [expr {$round + 1}] routes $freed nets of cells without pin access again"
-  }
-
-  # report from the last routed database where the router stops
-  # The router has stopped with DRT-0206 on untouched, held port nets (top
-  # runs 6 and 7, scan outputs at the north edge), after which the database
-  # holds the round's cells without their wires. The stage then reports the
-  # database that this round started from and fails.
-  if {$code} {
-    puts "check: the router stopped in round [expr {$round + 1}] ($message), so the ECO stops on the database of round $round"
-    exec env ECO_ROUND=[list $round {*}$counts_before [expr {$round + 1}]] ECO_DATABASE=$database LEVEL=$env(LEVEL) \
-      BUILD_DIR=$build_dir THREADS=$env(THREADS) openroad -no_init -exit flow/eco.tcl >@ stdout 2>@ stderr
-    exit
-  }
-
-  # count the router's violations
+  # route, and keep the round only if the router finishes clean
+  # A round whose router stops or leaves violations is discarded, and the
+  # stage goes on from the database that the round started from, which was
+  # routed clean. The router has stopped with DRT-0206 on untouched, held port
+  # nets (top runs 6 and 7) and with DRT-1231 on pins of untouched flops (top
+  # run 9's second round, SE pins of gen_agent[4] on a rerouted scan-enable
+  # net). Routing the nets of such a cell again let the router finish with 696
+  # violations that no later iteration changed (top run 9), so no retry is
+  # made. Whether the stage passes is judged below on the result's figures.
+  set code [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]
   set violations 0
-  if {[file exists $report_dir/eco_drc.rpt]} {
+  if {!$code && [file exists $report_dir/eco_drc.rpt]} {
     set file [open $report_dir/eco_drc.rpt]
     set violations [regexp -all -line {^\s*violation type:} [read $file]]
     close $file
   }
   puts "eco: $violations router violations"
+  if {$code || $violations > 0} {
+    set reason [expr {$code ? "the router stopped: [lindex [split $message \n] 0]" : "the router left $violations violations"}]
+    puts "check: round [expr {$round + 1}] is discarded ($reason), so the ECO goes on from the database of round $round"
+    if {[file exists $report_dir/eco_drc.rpt]} {
+      file copy -force $report_dir/eco_drc.rpt $report_dir/eco_drc_discarded.rpt
+    }
+    exec env ECO_ROUND=[list $round {*}$counts_before [expr {$round + 1}]] ECO_DATABASE=$database LEVEL=$env(LEVEL) \
+      BUILD_DIR=$build_dir THREADS=$env(THREADS) openroad -no_init -exit flow/eco.tcl >@ stdout 2>@ stderr
+    exit
+  }
   write_db $build_dir/eco_round.odb
 
   # start the next round in a fresh session
@@ -291,17 +268,42 @@ if {[violations_left] && $round < $max_rounds && !$stopped_round} {
   exit
 }
 
+# judge the result against the level's targets
+# The rounds aim 3 ps past the hold margin; the result must meet the margin
+# itself, setup, the slow hold check and the electrical limits.
+proc targets_missed {} {
+  set missed {}
+  if {[set slack [repairable_slack slow max 0]] < 0} {
+    lappend missed "setup [format %.1f $slack] ps at slow"
+  }
+  if {[set slack [repairable_slack fast min $::hold_margin]] < $::hold_margin} {
+    lappend missed "hold [format %.1f $slack] ps at fast, margin $::hold_margin ps"
+  }
+  if {[set slack [repairable_slack slow min 0]] < 0} {
+    lappend missed "hold [format %.1f $slack] ps at slow"
+  }
+  if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+    lappend missed "[sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+  }
+  return $missed
+}
+set missed [targets_missed]
+if {[llength $missed]} {
+  puts "check: the ECO result misses [join $missed {, }]"
+}
+
 # write the result and its report
-# A router stop leaves that round's repair undone, so the stage keeps the
-# database under another name and fails once the report is written.
-set stage_name [expr {$stopped_round ? "eco_stopped" : "eco"}]
+# Where a round was discarded, the repair stopped short, so the stage fails if
+# the result misses a target, keeping the database under another name.
+set failed [expr {$stopped_round && [llength $missed]}]
+set stage_name [expr {$failed ? "eco_stopped" : "eco"}]
 write_stage $stage_name
 file copy -force $build_dir/eco_$round.spef $build_dir/eco.spef
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $report_dir/eco_setup_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $report_dir/eco_hold_paths.txt
 set report [open $report_dir/eco.txt w]
 puts $report "rounds $round"
-puts $report "router_stopped_round $stopped_round"
+puts $report "discarded_round $stopped_round"
 puts $report "changed_cells $changed_cells"
 puts $report "rerouted_nets $rerouted"
 puts $report "router_violations $violations"
@@ -312,8 +314,9 @@ puts $report "hold_tns_ps_fast [sta::format_time [sta::total_negative_slack_scen
 puts $report "hold_wns_ps_slow [sta::format_time [sta::worst_slack_scene slow min] 1]"
 puts $report "slew_violations [sta::max_slew_violation_count]"
 puts $report "capacitance_violations [sta::max_capacitance_violation_count]"
+puts $report "targets_missed [llength $missed]"
 close $report
 
-if {$stopped_round} {
-  error "eco: the router stopped in round $stopped_round, so its repair is missing; the database of round $round is $build_dir/eco_stopped.odb"
+if {$failed} {
+  error "eco: round $stopped_round was discarded and the result of round $round misses [join $missed {, }]; it is $build_dir/eco_stopped.odb"
 }
