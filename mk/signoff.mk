@@ -41,10 +41,12 @@ clock-ir-sum: build/bmm_top/final.odb build/bmm_chan/final.odb
 	@grep -q '^CLOCK IR SUM PASS' $(CHECK_DIR)/$@.log
 
 # the sign-off command on each level
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff-bmm_chan signoff-bmm_top
 signoff-bmm_chan signoff-bmm_top: signoff-%: build/%/final.odb build/%/final.gds
 	@mkdir -p $(CHECK_DIR)
-	signoff run signoff/$*.toml 2>&1 | tee $(CHECK_DIR)/$@.log
+	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECK_DIR)/$@.log
 
 # bad inputs of the own checks on the final databases, each of which must fail
 # for its own reason. The partition's port skew missed its limit on earlier
