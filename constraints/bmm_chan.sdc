@@ -68,19 +68,9 @@ set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
 # Port budgets outside the partition, derived from the top's.
-# PHY inputs: the top allows 612 ps outside its phy_ pins. Flat timing of top
-# run 9 on partition run 13 (both netlists and SPEF) read the rest at SS: the
-# top's port buffer and wire 44.5 ps, the top's share of the 5% OCV 29 ps
-# (this partition's own check charges the OCV of its own tree), and the
-# taps of the reference register's partition and the capturing one up to
-# 11 ps apart. So 612 + 45 + 29 + 11 = 697 ps lie outside for setup. At 680 ps,
-# flat timing read 16.3 ps less than this partition's own check on the same
-# register (-12.3 ps against +4.0 ps).
-# For hold, data may arrive 12 ps before the mean clock edge: flat timing read
-# +1.4 ps at FF on the PHY inputs with it, so it stays. The partition's hold
-# repair covers it, so the top adds no hold buffers.
-# PHY outputs keep 680 ps: flat timing read +29.9 ps of setup at SS and
-# +54.9 ps of hold at FF on them.
+# PHY inputs take more than the outputs, because flat timing charges the
+# top's clock OCV and the spread of the partition taps on the launch of an
+# input. The figures are derived in the specification's PHY window.
 # North: the top's agents register both ways, so 55% of the period, 518 ps,
 # lies outside and 941 - 518 - 28 = 395 ps inside.
 # Ring: 4 ns on ring_clk, the same as the top's ring pins.
@@ -88,8 +78,8 @@ set ring_clock [at_mean_arrival ring_clk]
 # constrain PHY ports on clk
 set phy_inputs [get_ports -filter "direction == input" phy_*]
 set phy_outputs [get_ports -filter "direction == output" phy_*]
-set_input_delay {*}$core_clock -max 697 $phy_inputs
-set_input_delay {*}$core_clock -min -12 $phy_inputs
+set_input_delay {*}$core_clock -max 700 $phy_inputs
+set_input_delay {*}$core_clock -min -16 $phy_inputs
 set_output_delay {*}$core_clock -max 680 $phy_outputs
 set_output_delay {*}$core_clock -min -12 $phy_outputs
 
