@@ -510,8 +510,9 @@ Timing
 Interface                  Budget inside
 =========================  ==================================================
 PHY ports (``phy_``)       941 - 612 - 28 = 301 ps, less the top's port
-                           buffer and OCV share (see PHY window), so
-                           233 ps in the partition
+                           buffer, OCV and tap spread (see PHY window),
+                           so 213 ps in the partition for inputs and
+                           233 ps for outputs
 controller (``mc_``)        941 - 425 - 28 = 488 ps
 events (``evt_``)          941 - 470 - 28 = 443 ps
 ring                       8 - 4 = 4 ns on ``ring_clk``, less uncertainty
@@ -530,62 +531,67 @@ PHY window
 
 Sign-off counts every port delay from the register nearest the mean clock
 arrival of the level, and derates every clock path by 5% (late for the
-launch, early for the capture in a setup check, the reverse for hold). A PHY
-input is launched from the top's reference register and captured by a port
-register in a partition. The two share only the clock port, the root buffer
-and the first trunk buffer, so each side loses 5% of the insertion that it
-does not share. That loss is counted at SS for setup and at FF for hold. The
-uncertainty is 28 ps for setup and 8 ps for hold.
+launch, early for the capture in a setup check, the reverse for hold). A port
+check gets no credit for the clock path that the reference register and the
+capturing register share: the reports of both levels show a clock
+reconvergence pessimism of zero on the PHY paths. The uncertainty is 28 ps
+for setup and 8 ps for hold.
 
-=======================================  ============  ============
-Item                                     SS (setup)    FF (hold)
-=======================================  ============  ============
-trunk from the clock port to a           317.6 to      238.0 to
-partition pin                            325.3 ps      244.7 ps
-partition tree, pin to registers         210.7 ps      139.8 ps
-(mean)
-top reference register (mean)            533.6 ps      369.7 ps
-shared path (port, root, first trunk     54.9 ps       34.8 ps
-buffer)
-OCV at the top, partition views          37.4 ps       27.2 ps
-underated: 5% of (533.6 + 325.3 -
-2 x 54.9), at FF of (369.7 + 244.7 -
-2 x 34.8)
-OCV inside the partition: 5% of          19.1 ps       12.0 ps
-(2 x 210.7 - 2 x 20), at FF of
-(2 x 139.8 - 2 x 20)
-OCV across both, flat: 5% of             48.0 ps       34.2 ps
-(533.6 + 325.3 + 210.7 - 2 x 54.9),
-at FF of (369.7 + 244.7 + 139.8 -
-2 x 34.8)
-top port buffer and wire                 40 ps         14 ps
-=======================================  ============  ============
+A PHY input is launched 612 ps after the top's reference register, passes the
+top's port buffer and is captured by a port register of a partition. Flat
+timing (both netlists and their SPEF) takes as reference the register nearest
+the mean of every register of both levels, which is a port register of
+another partition. Beyond the partition's own check, it therefore charges the
+top's port buffer and wire, the OCV of the top's clock paths, and the
+difference between the reference partition's tap and the capturing
+partition's tap.
 
-The figures are those of partition run 13 and top run 9, read by the flow
-with one corner loaded (``runs/closure.rst``). The trunk's runs lie on M6,
-one gcell row to each trunk net, and its eight taps come within 7.7 ps of
-each other at SS and 6.6 ps at FF. The clock-tree estimates that chose
-this structure had 262 ps and 173 ps for the trunk at a width of 0.288 um,
-which the router could not take, and 230 ps and 148 ps for the partition.
+=========================================  =================  =================
+Item                                       SS                 FF
+=========================================  =================  =================
+trunk from the clock port to a             317.6 to 325.3 ps  238.0 to 244.7 ps
+partition pin
+partition tree, pin to registers (mean)    210.7 ps           139.8 ps
+top reference register (mean)              533.6 ps           369.7 ps
+top port buffer and wire                   44.5 ps            not read
+(``phy_rdata[1177]``)
+flat timing less the partition's own       setup -15.9 to     hold -3.4 to
+check, PHY inputs, same register           -16.3 ps           -3.5 ps
+flat timing less the partition's own       setup +24.0 ps     hold +24.2 ps
+check, PHY outputs
+=========================================  =================  =================
 
-The partition's budget follows from the top's share. The partition's own
-check charges OCV on its own tree (19.1 ps at SS, 12.0 ps at FF, with a
-shared path of pin and root of about 20 ps), while flat timing charges
-48.0 ps and 34.2 ps when the top's reference register lies across the
-centre from the partition. For setup, 612 ps outside the top pin, the top's
-port buffer and the rest of flat timing's OCV give 612 + 40 + 28.9 =
-680.9 ps outside the partition pin. The budget gives the partition 680 ps
-outside, so 941 - 680 - 28 = 233 ps inside for the partition's own OCV, the
-register's setup time and the input path with its hold buffers, and flat
-timing reads 0.9 ps less than the partition's own check on a partition
-across the centre. The 680 ps were set from the estimates, which gave a
-top share of 26 ps. For hold, data may reach the partition pin
-34.2 - 12.0 - 14 = 8.2 ps before the partition's mean clock edge, and the
-minimum port delay of -12 ps leaves 3.8 ps of that. The partition repairs
-hold against it, and the top adds no hold buffers to the PHY ports.
-Outputs take the same figures, because the output register and the top's
-reference register stand in the same relation. The partition repairs hold
-with no margin beyond the budget.
+The figures are those of partition run 13 and top run 9 (``runs/closure.rst``),
+the trunk and tree read by the flow with one corner loaded and the rest by
+flat timing and the partition's own timing on the same final databases. The
+trunk's runs lie on M6, one gcell row to each trunk net, and its eight taps
+come within 7.7 ps of each other at SS and 6.6 ps at FF. The clock-tree
+estimates that chose this structure had 262 ps and 173 ps for the trunk at a
+width of 0.288 um, which the router could not take, and 230 ps and 148 ps for
+the partition.
+
+The partition's PHY input budget is the old 680 ps plus what flat timing
+charges beyond the partition's own check. That difference was 16.3 ps at
+most on the five worst registers (``u_chan2/u_phy_port.read_data[25]``:
+-12.3 ps flat against +4.0 ps alone, with the reference register in
+``u_chan3``). The taps of ``u_chan3`` and ``u_chan2`` differ by about 5.5 ps
+on the clock stages that the two paths do not share, so a tree within the
+7.7 ps tap bound can add 2.2 ps more. That gives 680 + 16.3 + 2.2 = 698.5 ps,
+so the inputs take 700 ps outside and 941 - 700 - 28 = 213 ps inside. For
+hold, flat timing read 3.5 ps below the partition's check, so the minimum
+input delay is -16 ps, not -12 ps. The partition repairs hold against it, and
+the top adds no hold buffers to the PHY ports.
+
+The early port registers of partition run 13 carried hold buffers that their
+hold at FF did not need (17.8 to 26.8 ps of hold slack at FF), while the late
+ones, which set hold, had 48 ps of setup to spare at SS. So setup at 700 ps
+is met by taking padding out of the first, and hold at -16 ps by adding about
+4 ps at FF to the second.
+
+PHY outputs keep 680 ps for setup and -12 ps for hold. Flat timing reads
+about 24 ps more than the partition's own check on them in both setup and
+hold (+29.9 ps at SS and +54.9 ps at FF), because the top's reference
+register captures them at a single arrival.
 
 IR drop
 ~~~~~~~
