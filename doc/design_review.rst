@@ -578,3 +578,67 @@ Where the covering run has not been made, the last column says open.
        without the arcs stops the tree stage. The placed partition's
        abstract stops it, and run 12's view gives 203.4 ps at SS.
      - top run 8
+
+Review of the PHY input budget
+------------------------------
+
+The partition's PHY input budget was raised from 680 ps to 697 ps after
+flat timing of top run 9 on partition run 13 missed setup by 12.3 ps at SS.
+Before the partition was rebuilt, a reviewer who had no part in the change
+read the requirements, the PHY window of the specification, the constraints
+and the flat and partition reports of those runs, and worked the window
+through at SS and FF. No run was made for the review. Rows C18 to C21 are its
+findings, and the budget that was built is the one in their fixes
+(``79cdeb1``, ``0ee27f1``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C18
+     - The specification let data reach the partition pin 8.2 ps before the
+       mean edge and kept -12 ps, 3.8 ps to spare. Flat timing reads hold
+       3.4 to 3.5 ps below the partition's own check on the same registers
+       (``read_data[265]``: +4.9 ps alone, +1.4 ps flat in ``u_chan6``), so
+       a partition whose hold repair ends between 0 and 3.5 ps on a PHY
+       input fails flat hold at FF.
+     - serious
+     - The minimum PHY input delay is -16 ps. The late port registers that
+       set hold had 48 ps of setup to spare at SS.
+     - partition run 14 and flat timing on top run 10
+   * - C19
+     - The 697 ps were a sum of parts that no report reads: an 11 ps tap
+       spread, of which about 5.7 ps lies on clock stages that launch and
+       capture share, and a top OCV share of 29 ps computed with a
+       common-path credit that the port checks do not give (clock
+       reconvergence pessimism zero in both reports). The total matched the
+       measured 16.3 ps with 0.7 ps to spare, and a rebuilt top whose taps
+       span the allowed 7.7 ps instead of run 9's 5.5 ps between
+       ``u_chan3`` and ``u_chan2`` would read about -1.5 ps.
+     - serious
+     - The budget is 680 ps plus the measured flat-less-partition
+       difference (16.3 ps) plus the unused part of the tap bound
+       (2.2 ps), rounded to 700 ps. The difference was read on the worst
+       registers only, not on every PHY input of every partition.
+     - partition run 14 and flat timing on top run 10
+   * - C20
+     - The budget table still gave 233 ps inside for the PHY inputs, the
+       window table a 40 ps port buffer, and the integration guide and
+       README the 680 ps input budget.
+     - minor
+     - The specification's tables give 213 ps for inputs and 233 ps for
+       outputs and the built 44.5 ps port buffer. The integration guide and
+       README follow the runs of record.
+     - ``0ee27f1`` and the records of partition run 14 and top run 10
+   * - C21
+     - The constraint file carried the derivation with run numbers and
+       readings that no report holds.
+     - minor
+     - The constraint file gives the reason in one sentence and the
+       specification the numbers.
+     - ``79cdeb1``
