@@ -36,10 +36,6 @@ set strip_height 12.15
 set macro_halo 0.0
 set tap_distance 25
 
-# M6 tracks at each row's middle keep the trunk on M6, and global routing then
-# holds each trunk net to the gcell row of the trunk buffers.
-set m6_row_tracks 1
-
 # pictures: the whole die and its west end with partition 0
 set detail_area {0 0 200 80}
 

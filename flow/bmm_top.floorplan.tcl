@@ -50,15 +50,13 @@ source $platform_dir/openRoad/make_tracks.tcl
 # M4). A third of the row height keeps one track at every row's middle, and
 # the same route then kept every trunk run on M6, with the tree's double
 # spacing as well as without it.
-if {$m6_row_tracks} {
-  set m6 [[ord::get_db_tech] findLayer M6]
-  set m6_xs [[$block findTrackGrid $m6] getGridX]
-  odb::dbTrackGrid_destroy [$block findTrackGrid $m6]
-  set m6_pitch [expr {$row_height / 3}]
-  make_tracks M6 -x_offset [ord::dbu_to_microns [lindex $m6_xs 0]] \
-    -x_pitch [ord::dbu_to_microns [expr {[lindex $m6_xs 1] - [lindex $m6_xs 0]}]] \
-    -y_offset [expr {fmod($core_margin + $row_height / 2, $m6_pitch)}] -y_pitch $m6_pitch
-}
+set m6 [[ord::get_db_tech] findLayer M6]
+set m6_xs [[$block findTrackGrid $m6] getGridX]
+odb::dbTrackGrid_destroy [$block findTrackGrid $m6]
+set m6_pitch [expr {$row_height / 3}]
+make_tracks M6 -x_offset [ord::dbu_to_microns [lindex $m6_xs 0]] \
+  -x_pitch [ord::dbu_to_microns [expr {[lindex $m6_xs 1] - [lindex $m6_xs 0]}]] \
+  -y_offset [expr {fmod($core_margin + $row_height / 2, $m6_pitch)}] -y_pitch $m6_pitch
 
 # place the partitions in one row on the band
 set first_x [snap [expr {($die_width - 8 * $partition_width - 7 * $channel) / 2}] $grid]

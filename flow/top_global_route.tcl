@@ -118,69 +118,19 @@ foreach line [split [exec cat $report_dir/global_route.txt] "\n"] {
 # wide runs met their vias, against none at the default width; and the trunk
 # estimate that the top's tree is balanced with is M6 at the default width.
 
-# move the trunk's guides to M6 and M7
-# The global router gives its clock layers to every net that the timer finds
-# on a clock path and that clocks no register itself: the trunk, but also the
-# delay pads and the nets inside the trees below the taps. With all of them
-# held to M6 and M7 the strip's M6 ran out and global routing did not settle
-# (top run 4). With the clock layers at M4 to M7 the router puts the trunk's
-# runs mostly on M4, whose resistance is about twice M6's, and the H-tree's
-# equal branches on different layers: top run 4's taps came 71 ps apart and
-# 100 ps later than the M6 estimate. So the trunk is routed globally with the
-# other clock nets and its guides are then moved, gcell for gcell, from M4 to
-# M6 and from M5 to M7, with M4 and M5 added to each pin's stack of guides so
-# that the detailed router can climb from the pin to M6.
-set tech [ord::get_db_tech]
-set layer_map [dict create M4 M6 M5 M7]
-set moved_guides 0
-foreach net [expr {$m6_row_tracks ? {} : [[ord::get_db_block] getNets]}] {
-  if {![regexp $trunk_pattern [$net getName]]} {
-    continue
-  }
-  set guides {}
-  foreach guide [$net getGuides] {
-    set layer [[$guide getLayer] getName]
-    set via [expr {[$guide getViaLayer] eq "NULL" ? $layer : [[$guide getViaLayer] getName]}]
-    set box [$guide getBox]
-    lappend guides [list $layer $via [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm]]
-  }
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-  }
-  foreach entry $guides {
-    lassign $entry layer via x0 y0 x1 y1 congested term
-    set box [odb::new_Rect $x0 $y0 $x1 $y1]
-    if {[dict exists $layer_map $layer]} {
-      set layer [dict get $layer_map $layer]
-      incr moved_guides
-    }
-    if {[dict exists $layer_map $via]} {
-      set via [dict get $layer_map $via]
-    }
-    if {$layer eq "M3"} {
-      # the top of a pin's stack: climb on to M6 in the same gcell
-      set via M4
-      foreach {lower upper} {M4 M5 M5 M6} {
-        odb::dbGuide_create $net [$tech findLayer $lower] [$tech findLayer $upper] [odb::new_Rect $x0 $y0 $x1 $y1] 0
-      }
-    }
-    set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $box $congested]
-    if {$term} {
-      $guide setIsConnectedToTerm 1
-    }
-  }
-}
-
 # give each trunk net one gcell row of its own
-# With an M6 track at every row's middle, the moved guides still let top run 8
-# take each branch's west half to a row near the north edge, where it had
-# 27.3 fF against the east half's 23.0 fF, and its taps came 35 ps apart. A
-# gcell row is two cell rows tall and so holds two usable M6 tracks, too few
-# for the trunk nets that overlap at one place. So the guides are drawn again:
-# a stack from M1 to M6 at each pin, one M6 run across the net's span in a
-# gcell row that it shares with no overlapping trunk net, and M7 drops from
-# each pin to that row. Rows are given from the trunk buffers' row upwards,
-# the longest clk nets first, then ring_clk.
+# The global router gives its clock layers to every net on a clock path that
+# clocks no register itself, so the trunk shares them with the delay pads and
+# the nets inside the trees. Left to the router, the trunk ran mostly on M4
+# (top run 4, taps 71 ps apart), and with its guides moved to M6 and M7 it
+# still took each branch's halves to different rows (top run 8, taps 35 ps
+# apart). A gcell row is two cell rows tall and holds two usable M6 tracks,
+# too few for the trunk nets that overlap at one place. So the trunk's guides
+# are drawn again: a stack from M1 to M6 at each pin, one M6 run across the
+# net's span in a gcell row that it shares with no overlapping trunk net, and
+# M7 drops from each pin to that row. Rows are given from the trunk buffers'
+# row upwards, the longest clk nets first, then ring_clk. The rows need the
+# M6 track at each row's middle that the floorplan makes.
 proc gcell_index {starts value} {
   set index 0
   foreach start $starts {
@@ -209,84 +159,82 @@ proc add_guide {net layer via column row {term 0}} {
   }
 }
 
-if {$m6_row_tracks} {
-  set block [ord::get_db_block]
-  set die_box [$block getDieArea]
-  set grid_xs [[$block getGCellGrid] getGridX]
-  set grid_ys [[$block getGCellGrid] getGridY]
-  set trunk_box [[$block findInst clk_trunk_1] getBBox]
-  set trunk_gcell_row [gcell_index $grid_ys [expr {([$trunk_box yMin] + [$trunk_box yMax]) / 2}]]
-  set top_gcell_row [gcell_index $grid_ys [ord::microns_to_dbu [expr {[ord::dbu_to_microns [$die_box yMax]] - $core_margin - $row_height}]]]
+set tech [ord::get_db_tech]
+set block [ord::get_db_block]
+set die_box [$block getDieArea]
+set grid_xs [[$block getGCellGrid] getGridX]
+set grid_ys [[$block getGCellGrid] getGridY]
+set trunk_box [[$block findInst clk_trunk_1] getBBox]
+set trunk_gcell_row [gcell_index $grid_ys [expr {([$trunk_box yMin] + [$trunk_box yMax]) / 2}]]
+set top_gcell_row [gcell_index $grid_ys [ord::microns_to_dbu [expr {[ord::dbu_to_microns [$die_box yMax]] - $core_margin - $row_height}]]]
 
-  # collect each trunk net's pins and span in gcells
-  set trunk_nets {}
-  foreach net [$block getNets] {
-    if {![regexp $trunk_pattern [$net getName]]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      lappend pins [list [gcell_index $grid_xs [$box xCenter]] [gcell_index $grid_ys [$box yCenter]]]
-    }
-    set columns [lmap pin $pins {lindex $pin 0}]
-    set first [tcl::mathfunc::min {*}$columns]
-    set last [tcl::mathfunc::max {*}$columns]
-    set order [expr {[string match clk_* [$net getName]] ? 0 : 1}]
-    lappend trunk_nets [list $order [expr {$last - $first}] $net $first $last $pins]
+# collect each trunk net's pins and span in gcells
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {![regexp $trunk_pattern [$net getName]]} {
+    continue
   }
-  set trunk_nets [lsort -integer -decreasing -index 1 $trunk_nets]
-  set trunk_nets [lsort -integer -index 0 $trunk_nets]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pins [list [gcell_index $grid_xs [$box xCenter]] [gcell_index $grid_ys [$box yCenter]]]
+  }
+  set columns [lmap pin $pins {lindex $pin 0}]
+  set first [tcl::mathfunc::min {*}$columns]
+  set last [tcl::mathfunc::max {*}$columns]
+  set order [expr {[string match clk_* [$net getName]] ? 0 : 1}]
+  lappend trunk_nets [list $order [expr {$last - $first}] $net $first $last $pins]
+}
+set trunk_nets [lsort -integer -decreasing -index 1 $trunk_nets]
+set trunk_nets [lsort -integer -index 0 $trunk_nets]
 
-  # give rows and draw the guides
-  set taken [dict create]
-  set highest_row $trunk_gcell_row
-  foreach entry $trunk_nets {
-    lassign $entry order span net first last pins
-    for {set row $trunk_gcell_row} {$row <= $top_gcell_row} {incr row} {
-      set free 1
-      foreach interval [expr {[dict exists $taken $row] ? [dict get $taken $row] : {}}] {
-        lassign $interval other_first other_last
-        if {$first <= $other_last + 1 && $last >= $other_first - 1} {
-          set free 0
-          break
-        }
-      }
-      if {$free} {
+# give rows and draw the guides
+set taken [dict create]
+set highest_row $trunk_gcell_row
+foreach entry $trunk_nets {
+  lassign $entry order span net first last pins
+  for {set row $trunk_gcell_row} {$row <= $top_gcell_row} {incr row} {
+    set free 1
+    foreach interval [expr {[dict exists $taken $row] ? [dict get $taken $row] : {}}] {
+      lassign $interval other_first other_last
+      if {$first <= $other_last + 1 && $last >= $other_first - 1} {
+        set free 0
         break
       }
     }
-    if {$row > $top_gcell_row} {
-      error "global_route: no free gcell row in the strip for [$net getName]"
-    }
-    dict lappend taken $row [list $first $last]
-    set highest_row [expr {max($highest_row, $row)}]
-
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
-    }
-    foreach pin $pins {
-      lassign $pin column pin_row
-      foreach {layer via} {M1 M2 M2 M3 M3 M4 M4 M5 M5 M6} {
-        add_guide $net $layer $via $column $pin_row 1
-      }
-      if {$pin_row != $row} {
-        add_guide $net M6 M7 $column $pin_row 1
-        set step [expr {$row > $pin_row ? 1 : -1}]
-        for {set drop $pin_row} {$drop != $row} {incr drop $step} {
-          add_guide $net M7 M7 $column $drop
-        }
-        add_guide $net M7 M6 $column $row
-      }
-    }
-    for {set column $first} {$column <= $last} {incr column} {
-      add_guide $net M6 M6 $column $row
+    if {$free} {
+      break
     }
   }
-  puts "global_route: [llength $trunk_nets] trunk nets held to gcell rows $trunk_gcell_row to $highest_row"
-} else {
-  puts "global_route: $moved_guides trunk guides moved from M4 and M5 to M6 and M7"
+  if {$row > $top_gcell_row} {
+    error "global_route: no free gcell row in the strip for [$net getName]"
+  }
+  dict lappend taken $row [list $first $last]
+  set highest_row [expr {max($highest_row, $row)}]
+
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach pin $pins {
+    lassign $pin column pin_row
+    foreach {layer via} {M1 M2 M2 M3 M3 M4 M4 M5 M5 M6} {
+      add_guide $net $layer $via $column $pin_row 1
+    }
+    if {$pin_row != $row} {
+      add_guide $net M6 M7 $column $pin_row 1
+      set step [expr {$row > $pin_row ? 1 : -1}]
+      for {set drop $pin_row} {$drop != $row} {incr drop $step} {
+        add_guide $net M7 M7 $column $drop
+      }
+      add_guide $net M7 M6 $column $row
+    }
+  }
+  for {set column $first} {$column <= $last} {incr column} {
+    add_guide $net M6 M6 $column $row
+  }
 }
+puts "global_route: [llength $trunk_nets] trunk nets held to gcell rows $trunk_gcell_row to $highest_row"
+
 report_trunk_layers $report_dir/global_route_trunk.txt
 
 if {$overflow != 0} {
