@@ -138,7 +138,17 @@ if {[violations_left] && $round < $max_rounds && !$stopped_round} {
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 10 -max_utilization $repair_utilization
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $repair_utilization
+  # A hold buffer behind a held port buffer stopped the resizer with RSZ-3009
+  # (partition run 14, phy_code_ready), so the port cells are released for
+  # the hold repair alone. It only adds buffers, and a changed port net stops
+  # the round below.
+  dict for {name inst} $port_cells {
+    $inst setDoNotTouch 0
+  }
   repair_timing -hold -hold_margin $eco_hold_target -max_utilization $repair_utilization
+  dict for {name inst} $port_cells {
+    $inst setDoNotTouch 1
+  }
   set locked [dict merge $port_cells $clock_cells]
   dict for {name inst} $locked {
     if {[$inst getPlacementStatus] eq "PLACED"} {
