@@ -149,6 +149,35 @@ if {[violations_left] && $round < $max_rounds && !$stopped_round} {
   dict for {name inst} $port_cells {
     $inst setDoNotTouch 1
   }
+  # pad the hold misses that the resizer leaves
+  # The resizer's hold buffer (BUFx2 RVT, about 32 ps at SS for 17 ps at FF)
+  # costs more setup than some PHY inputs have left (partition run 14,
+  # read_data[493]: setup +26.2 ps, hold -2.5 ps), so it leaves them. Each
+  # such endpoint gets one BUFx2 SLVT (about 21 ps at SS for 12 ps at FF)
+  # before its pin where its setup allows.
+  set pad_cell BUFx2_ASAP7_75t_SL
+  set pad_setup 23
+  set padded 0
+  set pad_pins {}
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 -slack_max $eco_hold_target] {
+    set pin [get_property $path_end endpoint]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[$iterm getInst] isDoNotTouch] || [[$iterm getNet] isDoNotTouch] || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    if {[get_property $pin slack_max] >= $pad_setup} {
+      lappend pad_pins [get_full_name $pin]
+    }
+  }
+  foreach name $pad_pins {
+    set pin [get_pins $name]
+    set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+    insert_buffer -buffer_cell $pad_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      -buffer_name hold_pad_[expr {$round + 1}]_$padded -net_name hold_pad_net_[expr {$round + 1}]_$padded \
+      -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+    incr padded
+  }
+  puts "eco: round [expr {$round + 1}] pads $padded hold endpoints with $pad_cell"
   set locked [dict merge $port_cells $clock_cells]
   dict for {name inst} $locked {
     if {[$inst getPlacementStatus] eq "PLACED"} {
