@@ -682,3 +682,42 @@ the partition's 680 ps budget allows. The partition's PHY input budget must
 take the built share. The top's SLVT share is 2.8% (``scripts/check_vt_share.tcl``). The
 top's own gatesim was not run on run 9. The lock was not compared in these runs, because the checkout had
 no lock to compare with.
+
+ECO rounds judged on their result
+---------------------------------
+
+Top run 9's second ECO round stopped with DRT-1231 on the SE pins of two
+``gen_agent[4]`` flops, whose cells and neighbours the round had not moved
+(their scan-enable net was among the neighbours' nets routed again). Routing
+the nets of those flops again then left 696 violations. ``32650b2`` drops
+that retry. A round whose router stops or leaves violations is discarded,
+and the stage goes on from the database that the round started from, which
+routed clean. The stage then judges its result against the level's targets
+(setup, the hold margin itself rather than the rounds' 3 ps beyond it, hold
+at SS, slew and capacitance) and fails only where a round was discarded and
+a target is missed, keeping that database as ``eco_stopped.odb``.
+
+The ECO of ``32650b2`` was run on top run 9's routed database (6 threads,
+outside ``make``)::
+
+    eco: round 1 setup 0.7 ps (TNS 0.0), hold 1.5 ps at fast, 13.7 ps at slow, 0 slew and 0 capacitance violations
+    [ERROR DRT-1231] Pin gen_agent\[4\].u_agent.left\[7\]/SE does not have access point
+    check: round 2 is discarded (the router stopped: DRT-1231), so the ECO goes on from the database of round 1
+    eco: wrote build/bmm_top/eco.odb
+
+Its report read ``discarded_round 2`` and ``targets_missed 0``: the result is
+the first round's database, the one that top run 9 took by hand. Why the
+router finds no access point on those pins is still not known.
+
+Partition run 14's ECO stopped in its first round with RSZ-3009
+(``insert_buffer failed on drvr_pin 'port_buffer_phy_code_ready1219/Y'``): the
+hold repair would put a buffer behind a port buffer that the ECO holds.
+``736c515`` releases the port cells for the hold repair alone, since that
+repair only adds buffers and a changed port net stops the round. The same
+run's first round then left ``read_data[493]`` at -2.5 ps of hold at FF with
++26.2 ps of setup at SS. The resizer's RVT hold buffer costs about 32 ps at
+SS for 17 ps at FF, so it inserted nothing there. ``a854d94`` pads each such
+endpoint with one SLVT ``BUFx2`` (about 21 ps at SS for 12 ps at FF) before
+its pin, where at least 23 ps of setup remain. Tried on that round's
+database, the pad took ``read_data[493]`` to +7.4 ps of setup and +6.8 ps of
+hold, and ``read_data[177]`` from -1.2 ps to +7.6 ps of hold.
