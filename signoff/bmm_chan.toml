@@ -65,12 +65,12 @@ names = ["edge_data[0]", "edge_data[1]", "edge_data[2]"]
 reason = "bits 2:0 of an edge record are zero by format"
 
 # Port budgets outside the partition, derived from the top's in the
-# constraints: PHY inputs 700 ps and outputs 680 ps, from flat timing across
-# both levels; north ports 55% of the period; ring ports 4 ns on ring_clk.
-# Shift keeps the same delays.
+# constraints: PHY 612 ps plus the top's port buffer and its share of OCV,
+# north ports 55% of the period, ring ports 4 ns on ring_clk. Shift keeps the
+# same delays.
 [[timing.port]]
 name = "phy_*"
-input_ns = [-0.016, 0.700]
+input_ns = [-0.012, 0.680]
 output_ns = [-0.012, 0.680]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
