@@ -588,8 +588,10 @@ Before the partition was rebuilt, a reviewer who had no part in the change
 read the requirements, the PHY window of the specification, the constraints
 and the flat and partition reports of those runs, and worked the window
 through at SS and FF. No run was made for the review. Rows C18 to C21 are its
-findings, and the budget that was built is the one in their fixes
-(``79cdeb1``, ``0ee27f1``).
+findings. Partition run 14 was built to the budget of their fixes, 700 ps and
+-16 ps (``79cdeb1``), and did not close in the ECO, so the constraints went
+back to 680 ps and -12 ps (``b2af640``). The specification keeps the
+derivation of what flat timing asks.
 
 .. list-table::
    :header-rows: 1
@@ -610,7 +612,7 @@ findings, and the budget that was built is the one in their fixes
      - serious
      - The minimum PHY input delay is -16 ps. The late port registers that
        set hold had 48 ps of setup to spare at SS.
-     - partition run 14 and flat timing on top run 10
+     - partition run 14 (did not close; open)
    * - C19
      - The 697 ps were a sum of parts that no report reads: an 11 ps tap
        spread, of which about 5.7 ps lies on clock stages that launch and
@@ -625,7 +627,7 @@ findings, and the budget that was built is the one in their fixes
        difference (16.3 ps) plus the unused part of the tap bound
        (2.2 ps), rounded to 700 ps. The difference was read on the worst
        registers only, not on every PHY input of every partition.
-     - partition run 14 and flat timing on top run 10
+     - partition run 14 (did not close; open)
    * - C20
      - The budget table still gave 233 ps inside for the PHY inputs, the
        window table a 40 ps port buffer, and the integration guide and
@@ -633,12 +635,12 @@ findings, and the budget that was built is the one in their fixes
      - minor
      - The specification's tables give 213 ps for inputs and 233 ps for
        outputs and the built 44.5 ps port buffer. The integration guide and
-       README follow the runs of record.
-     - ``0ee27f1`` and the records of partition run 14 and top run 10
+       README give the built 680 ps and the 700 ps that flat timing asks.
+     - ``0ee27f1``
    * - C21
      - The constraint file carried the derivation with run numbers and
        readings that no report holds.
      - minor
-     - The constraint file gives the reason in one sentence and the
+     - The constraint file gives the reason in a sentence or two and the
        specification the numbers.
-     - ``79cdeb1``
+     - ``79cdeb1``, ``b2af640``

@@ -208,22 +208,21 @@ is bounded by one ``clk`` period.
 ==============================================  ============  ============  ================
 Partition ports                                 Clock         Outside       Inside, less 28
 ==============================================  ============  ============  ================
-``phy_`` inputs                                 ``clk``       700 ps        213 ps
-``phy_`` outputs                                ``clk``       680 ps        233 ps
+``phy_``                                        ``clk``       680 ps        233 ps
 ``sch_``, ``edge_``, ``rst_n``, ``mbist_``,     ``clk``       518 ps        395 ps
 test ports and ``scan_`` bits 0 to 15
 ``ring_``, ``scan_`` bit 16                     ``ring_clk``  4 ns          4 ns less 28 ps
 ==============================================  ============  ============  ================
 
-The partition's PHY budget is the top's 612 ps plus what flat timing across
-both levels charges beyond the partition's own check: the top's port buffer,
-the top's share of the 5% OCV, and the spread of the partition clock taps.
-That is 700 ps for inputs and 680 ps for outputs. Data may reach a partition
-PHY input 16 ps before the partition's mean clock edge, and the partition
-repairs hold against that, so the top adds no hold buffer on a PHY port
-(*Jabiru-BMM specification*, "PHY window"). Each top ``phy_`` port passes
-through one buffer to its partition pin, and the top adds no register on that
-path.
+The partition's 680 ps outside its PHY pins is the top's 612 ps plus the
+top's port buffer and the top's share of the 5% OCV on the clock paths. Data
+may reach a partition PHY pin 12 ps before the partition's mean clock edge,
+and the partition repairs hold against that, so the top adds no hold buffer
+on a PHY port (*Jabiru-BMM specification*, "PHY window"). Each top ``phy_``
+port passes through one buffer to its partition pin, and the top adds no
+register on that path. Flat timing across both levels asks 700 ps and
+-16 ps for the PHY inputs, which the partition does not meet yet (see the
+open items).
 
 Resets
 ------

@@ -510,9 +510,8 @@ Timing
 Interface                  Budget inside
 =========================  ==================================================
 PHY ports (``phy_``)       941 - 612 - 28 = 301 ps, less the top's port
-                           buffer, OCV and tap spread (see PHY window),
-                           so 213 ps in the partition for inputs and
-                           233 ps for outputs
+                           buffer and OCV share (see PHY window), so
+                           233 ps in the partition
 controller (``mc_``)        941 - 425 - 28 = 488 ps
 events (``evt_``)          941 - 470 - 28 = 443 ps
 ring                       8 - 4 = 4 ns on ``ring_clk``, less uncertainty
@@ -570,23 +569,28 @@ estimates that chose this structure had 262 ps and 173 ps for the trunk at a
 width of 0.288 um, which the router could not take, and 230 ps and 148 ps for
 the partition.
 
-The partition's PHY input budget is the old 680 ps plus what flat timing
-charges beyond the partition's own check. That difference was 16.3 ps at
-most on the five worst registers (``u_chan2/u_phy_port.read_data[25]``:
--12.3 ps flat against +4.0 ps alone, with the reference register in
-``u_chan3``). The taps of ``u_chan3`` and ``u_chan2`` differ by about 5.5 ps
-on the clock stages that the two paths do not share, so a tree within the
-7.7 ps tap bound can add 2.2 ps more. That gives 680 + 16.3 + 2.2 = 698.5 ps,
-so the inputs take 700 ps outside and 941 - 700 - 28 = 213 ps inside. For
-hold, flat timing read 3.5 ps below the partition's check, so the minimum
-input delay is -16 ps, not -12 ps. The partition repairs hold against it, and
-the top adds no hold buffers to the PHY ports.
+The partition's PHY input budget that flat timing asks is the 680 ps built
+so far plus what flat timing charges beyond the partition's own check. That
+difference was 16.3 ps at most on the five worst registers
+(``u_chan2/u_phy_port.read_data[25]``: -12.3 ps flat against +4.0 ps alone,
+with the reference register in ``u_chan3``). The taps of ``u_chan3`` and
+``u_chan2`` differ by about 5.5 ps on the clock stages that the two paths do
+not share, so a tree within the 7.7 ps tap bound can add 2.2 ps more. That
+gives 680 + 16.3 + 2.2 = 698.5 ps, or 700 ps outside and
+941 - 700 - 28 = 213 ps inside. For hold, flat timing read 3.4 to 3.5 ps
+below the partition's check, so it asks a minimum input delay of -16 ps
+rather than -12 ps.
 
 The early port registers of partition run 13 carried hold buffers that their
 hold at FF did not need (17.8 to 26.8 ps of hold slack at FF), while the late
-ones, which set hold, had 48 ps of setup to spare at SS. So setup at 700 ps
-is met by taking padding out of the first, and hold at -16 ps by adding about
-4 ps at FF to the second.
+ones, which set hold, had 48 ps of setup to spare at SS. Partition run 14 was
+built to 700 ps and -16 ps and did not close. Its ECO repaired setup before
+routing, but the legalizer moved cells in the crowded PHY strip by up to
+8 um, and once routed the PHY inputs missed setup by up to 40.8 ps again
+(``runs/closure.rst``). The partition therefore stays
+at 680 ps and -12 ps, and flat timing misses setup by 12.3 ps at SS until the
+strip leaves room for the padding near the port registers. The top adds no
+hold buffers to the PHY ports.
 
 PHY outputs keep 680 ps for setup and -12 ps for hold. Flat timing reads
 about 24 ps more than the partition's own check on them in both setup and
