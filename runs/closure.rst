@@ -721,3 +721,36 @@ endpoint with one SLVT ``BUFx2`` (about 21 ps at SS for 12 ps at FF) before
 its pin, where at least 23 ps of setup remain. Tried on that round's
 database, the pad took ``read_data[493]`` to +7.4 ps of setup and +6.8 ps of
 hold, and ``read_data[177]`` from -1.2 ps to +7.6 ps of hold.
+
+Partition run 14: PHY inputs at 700 ps and -16 ps
+-------------------------------------------------
+
+Flat timing of top run 9 on partition run 13 read setup 16.3 ps below the
+partition's own check on the same PHY input registers, and hold 3.5 ps below
+it (design review C18 and C19, specification "PHY window"). Partition run 14
+(``79cdeb1`` to ``a854d94``, 8 threads, ``make bmm_chan-final
+bmm_chan-views`` from the placement onwards) was built with the PHY inputs
+at 700 ps and -16 ps outside. It did not close, and the constraints went back
+to 680 ps and -12 ps (``b2af640``).
+
+==========================================  ==================  ==================
+Partition, PHY inputs                       Run 13 (680, -12)   Run 14 (700, -16)
+==========================================  ==================  ==================
+global route, setup at SS / hold at FF      -106.2 / -1.0 ps    -31.5 / -3.9 ps
+ECO round 0, setup / hold                   -105.0 / -3.3 ps    -30.7 / -6.1 ps
+ECO round 1 after routing, setup / hold     -11.3 / -2.8 ps     -40.8 / -4.4 ps
+ECO round 2 after routing, setup / hold     +2.9 / +3.0 ps      not finished
+==========================================  ==================  ==================
+
+The first round's repair met setup before routing (+5.0 ps in the
+resizer's estimate) with 342 VT swaps, 133 hold buffers and 40 SLVT hold
+pads, and its legalizer moved cells in the crowded PHY strip by up to 8 um.
+Once routed, ``read_data[552]`` missed setup by 40.8 ps: its last hold
+buffer stood 9 um from the register, and the slow edge at D took the
+register's setup time to 34.6 ps. Without the pads (the try before
+``a854d94``), the first round read -25.1 ps and -4.3 ps. The second round's
+incremental global route turned off the double spacing of 20 clock nets to
+relieve congestion and had not finished after 20 minutes, so the run was
+stopped. A PHY window of 213 ps inside needs room for the padding beside the
+port registers, which the strip does not have at its present density.
+Flat timing therefore stays open at -12.3 ps (top run 9 on partition run 13).
