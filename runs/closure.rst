@@ -734,7 +734,7 @@ at 700 ps and -16 ps outside. It did not close, and the constraints went back
 to 680 ps and -12 ps (``b2af640``).
 
 ==========================================  ==================  ==================
-Partition, PHY inputs                       Run 13 (680, -12)   Run 14 (700, -16)
+Partition, worst endpoint                   Run 13 (680, -12)   Run 14 (700, -16)
 ==========================================  ==================  ==================
 global route, setup at SS / hold at FF      -106.2 / -1.0 ps    -31.5 / -3.9 ps
 ECO round 0, setup / hold                   -105.0 / -3.3 ps    -30.7 / -6.1 ps
