@@ -754,3 +754,29 @@ relieve congestion and had not finished after 20 minutes, so the run was
 stopped. A PHY window of 213 ps inside needs room for the padding beside the
 port registers, which the strip does not have at its present density.
 Flat timing therefore stays open at -12.3 ps (top run 9 on partition run 13).
+
+Partition run 15: run 13 again from main
+----------------------------------------
+
+With the PHY budget back at 680 ps and -12 ps, partition run 15
+(``b2af640``, 8 threads, ``make bmm_chan-final bmm_chan-views`` from the
+placement onwards, synthesis, floorplan and scan being unchanged) ran the
+ECO of ``a854d94``: no round was discarded and no pad was needed. Its ECO
+report, final DEF, netlist and every view (GDS, LEF, Liberty, SPEF, SDC) are
+byte for byte those of run 13, so the top's runs on run 13's views stand on
+it too. ``signoff run signoff/bmm_chan.toml -j 4 --record`` from a checkout
+with the lock (15 minutes)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    SIGNOFF PASS bmm_chan: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its 18 figures, written to ``runs/signoff.csv``, equal run 13's. The own
+checks on its final database passed with run 13's figures: utilization
+52.62%, SLVT 6.5%, port registers within 9.0 ps of the mean at FF (13.9 ps
+at SS), clock-buffer IR 0.468%, and scan shift through 17 chains, BIST and
+four-state on the final netlist (``make utilization-bmm_chan
+vt-share-bmm_chan port-skew-bmm_chan gatesim-bmm_chan clock-ir-bmm_chan``).
+The ECO's judgement, given the routed database before any repair as the
+result of a discarded round, failed as it should::
+
+    eco: round 1 was discarded and the result of round 0 misses setup -105.0 ps at slow, hold -3.3 ps at fast, margin 0 ps, 58 slew and 0 capacitance violations

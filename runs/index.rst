@@ -49,6 +49,8 @@ d8dcd29    bmm_top   ECO stage, stopped  -71.9     -7,673    -60.9      0       
 4b04b1e    bmm_top   detailed route, 9   +3.3      0         +3.8       0         0        1,366.0 x 79.7 um            ``closure.rst``
 ec03eab    bmm_top   ECO round 2, run 9  stopped   n/a       n/a        0         696      1,366.0 x 79.7 um            ``closure.rst``
 ec03eab    bmm_top   sign-off, run 9     +0.7      0         +4.6       0         0        1,366.0 x 79.7 um, record    ``closure.rst``
+a854d94    bmm_chan  ECO stage, run 14   -40.8     -216.1    -4.4       0         0        160.7 x 64.3 um, stopped     ``closure.rst``
+b2af640    bmm_chan  sign-off, run 15    +3.6      0         +0.2       0         0        160.7 x 64.3 um, of record   ``closure.rst``
 =========  ========  ==================  ========  ========  =========  ========  =======  ===========================  =========================
 
 ``reruns.rst`` records reruns of the views, streaming, fill and synthesis on
