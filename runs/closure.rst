@@ -780,3 +780,25 @@ The ECO's judgement, given the routed database before any repair as the
 result of a discarded round, failed as it should::
 
     eco: round 1 was discarded and the result of round 0 misses setup -105.0 ps at slow, hold -3.3 ps at fast, margin 0 ps, 58 slew and 0 capacitance violations
+
+Top run 10: the top from make on partition run 15's views
+---------------------------------------------------------
+
+Top run 10 (``b2af640``) was built by ``make bmm_top-final bmm_top-views``
+from synthesis, on partition run 13's views, which are byte for byte those
+of partition run 15, while run 15 was built beside it. It ran with 6 threads,
+not the 8 of the runs of record, to share the machine with run 15. Its
+global route gave the same 36 trunk rows and trunk guides as top run 9
+(``global_route_trunk.txt`` equal), now that the old guide move and the
+``m6_row_tracks`` setting are gone (``de6db0f``). Detailed routing ended
+with no violation. The ECO's second round stopped on the same DRT-1231 as in
+top run 9 and was discarded::
+
+    eco: round 1 setup 0.7 ps (TNS 0.0), hold 1.5 ps at fast, 13.7 ps at slow, 0 slew and 0 capacitance violations
+    check: round 2 is discarded (the router stopped: DRT-1231), so the ECO goes on from the database of round 1
+
+With each corner alone in its session, the final top read setup +0.7 ps at
+SS and hold +4.6 ps at FF, ``clk`` taps 317.6 to 325.3 ps at SS (7.7 ps
+apart) and 238.0 to 244.7 ps at FF, and 7.1 um of the 4,554 um trunk on M4,
+the figures of top run 9. So ``make`` now gives the top that run 9 took by
+hand. Its SLVT share is 2.8%.

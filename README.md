@@ -12,17 +12,18 @@ guard check, event queue and the first node of the register ring.
 
 ![bmm_top with its eight partitions, routed](runs/bmm_top_final.png)
 
-The design is not signed off. Partition run 13 (`299f1f2`, built from an
-empty build folder) is the partition of record: it passes `signoff run
-signoff/bmm_chan.toml` (SIGNOFF PASS, its figures in `runs/signoff.csv`) and
-the partition's own checks (port registers, clock-buffer IR, utilization,
-SLVT share, scan shift, BIST and four-state on the final netlist). Top run 9
-(`ec03eab`, merged as `212a3e2`) is the top of record, built on run 13's
-views. It passes `signoff run signoff/bmm_top.toml` (SIGNOFF PASS, its figures in `runs/signoff.csv`): setup +0.7 ps at SS, hold +4.6 ps at FF, every PHY port met. Flat timing across both levels still misses setup by
-12.3 ps at SS on PHY inputs into the partitions' early port registers, and
-the top's own clock-buffer IR share reads 1.352% at the partitions' supply
-pins against 1.1%, while the sum over both levels passes at 1.458%.
-Each miss stands in `signoff/pending` with its figure and cause.
+The design is not signed off. Both levels pass `signoff run` (SIGNOFF PASS,
+their figures in `runs/signoff.csv`), but flat timing across both levels
+misses setup by 12.3 ps at SS on PHY inputs into the partitions' early port
+registers, and the top's own clock-buffer IR share reads 1.352% at the
+partitions' supply pins against 1.1%, while the sum over both levels passes
+at 1.458%. Each miss stands in `signoff/pending` with its figure and cause.
+
+Partition run 15 (`b2af640`, built by `make` with 8 threads) is the partition
+of record. Its final DEF, netlist and views are byte for byte those of run 13,
+and it passes sign-off and the partition's own checks (port registers,
+clock-buffer IR, utilization, SLVT share, scan shift, BIST and four-state on
+the final netlist). TOP_STATUS
 
 The closure runs of `runs/closure.rst` cut the clock insertion and restate
 the PHY budget with each level's share of OCV. The partition's mean clock
@@ -31,9 +32,10 @@ within 9.0 ps of the mean at FF. The top's trunk of seven SLVT `BUFx24`
 stages runs on M6, each trunk net in a gcell row of its own over M6 tracks
 at every row's middle, and its routed taps lie 7.7 ps apart at SS (top run
 7: 22.8 ps, with a third of the trunk on M4). That closed the top's PHY
-inputs at SS and FF. Top run 9's ECO had to end by hand after its first
-round, because its second round's router left 696 violations after a
-DRT-1231 stop, so `make` does not yet reproduce the top of record.
+inputs at SS and FF. Flat timing asks 700 ps and -16 ps outside the
+partition's PHY inputs instead of 680 ps and -12 ps. Partition run 14, built
+to them, did not close, because the ECO's padding in the crowded PHY strip
+lost its setup once routed.
 
 The RTL is frozen at `cc1fe98`, with one later change: each channel's agent
 registers `mbist_mode` for its partition (`fa87bd2`), so that the pin is timed
@@ -137,24 +139,24 @@ holding sign-off's partition power in mW, to match sign-off's figures.
   at 1 writes the last entry at every push that meets a pop. That entry holds
   no record then, because the queue is ready only below four records, and it
   is written again before it holds one.
-- The PHY budget of 680 ps outside the partition rests on a top share of
-  OCV of 26 ps, and the built share is 28.9 ps at SS (specification, "PHY
-  window"). Flat timing, whose reference register is a partition port
-  register near the mean of all registers, misses setup by 12.3 ps on
-  `phy_rdata` into the early port registers of the partitions, while the
-  top's own sign-off, on the partition views, meets it.
-- Partition run 13's hold at FF (+0.2 ps) lies at its limit, and flat
-  timing's hold at FF is +0.7 ps.
-- The ECO's router stops with DRT-1231 on flops beside new hold buffers
-  (top runs 8 and 9). Routing that cell's nets again lets the round finish,
-  but in top run 9's second round it left 696 violations that later
-  iterations did not change, so the top of record is the first round's
-  database, taken by hand. The ECO counts router violations but does not
-  fail on them.
-- The top's global route keeps the old guide move behind `m6_row_tracks`,
-  which is now on, so that path is no longer run.
-- The top's own gatesim (scan shift, BIST, four-state) was not rerun on
-  top run 9; sign-off's `gatesim` passes on it.
+- The partition's PHY inputs are built to 680 ps and -12 ps outside, while
+  flat timing asks 700 ps and -16 ps (specification, "PHY window"). Flat
+  timing, whose reference register is a partition port register near the
+  mean of all registers, misses setup by 12.3 ps on `phy_rdata` into the
+  early port registers of the partitions, while the top's own sign-off, on
+  the partition views, meets it. Partition run 14 at 700 ps and -16 ps did
+  not close: the ECO's hold buffers and pads, legalized up to 8 um away in
+  the crowded PHY strip, cost up to 40.8 ps of setup once routed.
+- The partition's hold at FF (+0.2 ps) lies at its limit, and flat timing's
+  hold at FF is +0.7 ps.
+- The ECO's router stops with DRT-1231 on the SE pins of two `gen_agent[4]`
+  flops in the top's second round, which the round did not move. Why those
+  pins lose their access points is not known. The round is discarded and the
+  ECO keeps the first round's database, which meets the top's targets.
+- The ECO pads hold misses that the resizer leaves with SLVT `BUFx2`
+  cells. The 23 ps of setup that a pad needs is read from the Liberty delay
+  at one load, not derived in the script.
+- TOP_GATESIM_WEAKNESS
 - An ECO round that follows another in the same OpenROAD session stopped
   with a segmentation fault in `repair_timing` on partition runs 10 and 11,
   so each round runs in a session of its own.
@@ -163,8 +165,7 @@ holding sign-off's partition power in mW, to match sign-off's figures.
 ## Open items
 
 `signoff/pending` lists what sign-off and the project's own checks fail on
-the runs of record, with figures. The next work is an ECO that routes its
-second round without the router's stuck violations, so that `make`
-reproduces the top of record, the partition's PHY budget raised to the
-built top share so that flat timing meets setup, and then one `make
-signoff` from a clean checkout.
+the runs of record, with figures. The next work is room in the partition's
+PHY strip for the padding that 700 ps and -16 ps need, so that flat timing
+meets setup, the top built again on that partition with 8 threads, and then
+one `make signoff` from a clean checkout.
