@@ -528,9 +528,12 @@ Where the covering run has not been made, the last column says open.
        or hold short of the target, and judge the rounds only on endpoints
        that they may repair, leaving the PHY port paths to the partition.
        ``ec03eab`` does the second: an endpoint on a partition pin whose
-       net is held no longer keeps the rounds going. The ``check:`` line is
-       not written.
-     - top run 9 (partly open)
+       net is held no longer keeps the rounds going. ``32650b2`` writes the
+       ``check:`` line when the result misses setup, the hold margin, hold
+       at SS or the electrical limits, and fails the stage when a round was
+       also discarded. The rounds' 3 ps still rest on run 11's gap.
+     - top runs 9 and 10, partition run 15, and the judgement's bad input
+       (``runs/closure.rst``)
    * - C15
      - The ECO holds each port net and the cells on it, but not those
        cells' other nets. The top's PHY port buffers have both nets held

@@ -8,8 +8,10 @@ partition ``bmm_chan`` is hardened once and placed eight times inside the top
 base die serving 32 channels holds four of them.
 
 The design is not signed off. The partition passes sign-off at partition run
-13 (``299f1f2``). The top of record is top run 9 (``ec03eab``), built on run
-13's views. It passes sign-off, and flat timing across both levels still misses setup by 12.3 ps at SS on PHY inputs. Every figure below names its run. The figures
+15 (``b2af640``), whose layout and views are those of run 13. The top of
+record is top run 10 (``b2af640``), built by ``make`` on those views, with
+the figures of top run 10. It passes sign-off, and flat timing across both
+levels still misses setup by 12.3 ps at SS on PHY inputs. Every figure below names its run. The figures
 that later runs may change (clock insertion, PHY window, IR) stand only in
 the two tables under `Figures that will change`_, and the text refers to
 them.
@@ -19,7 +21,7 @@ Views
 
 ``make views`` writes the views of both levels from their final databases
 into ``build/bmm_chan/views`` and ``build/bmm_top/views``. It wrote every
-file below for partition run 13 and top run 9.
+file below for partition run 15 and top run 10.
 
 =====================  ===========================================================
 File                   Content
@@ -65,7 +67,7 @@ Outline and pins
 Partition
 ~~~~~~~~~
 
-``bmm_chan`` is 160.704 x 64.260 um (partition run 13). Its long south edge
+``bmm_chan`` is 160.704 x 64.260 um (partition run 15). Its long south edge
 faces its PHY slice. All its signal pins are on M3 and its supply pins on M6.
 Its obstructions cover M1 to M6, so the top can route over it on M7 and
 above.
@@ -88,12 +90,12 @@ supply   M6      2      ``VDD`` and ``VSS``, horizontal straps 0.288 um wide
 
 The top places the eight partitions in one row in orientation R0 with their
 PHY edge south. Partition ``c`` has its origin at x = 4.968 + 170.748c um and
-y = 2.7 um (top run 9), which leaves a 10.044 um channel between neighbours.
+y = 2.7 um (top run 10), which leaves a 10.044 um channel between neighbours.
 
 Top
 ~~~
 
-``bmm_top`` is 1,365.984 x 79.650 um (top run 9). It is placed in orientation
+``bmm_top`` is 1,365.984 x 79.650 um (top run 10). It is placed in orientation
 R0, with its south edge against the PHY.
 
 =======  ======  =====  =========================================================
@@ -120,7 +122,7 @@ Bumps and supply
 Supply enters the top only at bumps on a 50 um pitch, with VDD and VSS
 alternating in a checkerboard. The die is 79.650 um tall, so it holds two bump
 rows, 50 um apart. Sign-off feeds the grid at these bumps and nowhere else
-(top run 9).
+(top run 10).
 
 =========  ============================  ============================
 Row        VDD bump centres (x, um)      VSS bump centres (x, um)
@@ -281,14 +283,14 @@ Chains              Scan port bits          Clock         Count   Flops each
 ==================  ======================  ============  ======  =================
 partition ``c``     ``[17c+15:17c]``        ``clk``       8 x 16  387 or 388
 partition ``c``     ``[17c+16]``            ``ring_clk``  8 x 1   157
-top's own           ``[142:136]``           ``clk``       7       329 or 330
+top's own           ``[142:136]``           ``clk``       7       330 or 331
 top's own           ``[143]``               ``ring_clk``  1       147
 ==================  ======================  ============  ======  =================
 
 Each chain runs from its bit of ``scan_in`` to the same bit of ``scan_out``.
 
-The chain lengths are those of partition run 7 and top run 3, 53,261 flops in
-144 chains. For shift you set ``test_mode`` and ``scan_en`` to 1 and
+The chain lengths are those of partition run 15 and top run 10, 53,268 flops
+in 144 chains. For shift you set ``test_mode`` and ``scan_en`` to 1 and
 ``mbist_mode`` to 0, and run both clocks at 10 ns (100 MHz), so the longest
 chain loads in 388 cycles. A chain with an odd number of flops shifts out
 inverted. ``make gatesim`` shifts through every chain of the final netlists
@@ -299,7 +301,7 @@ Memory BIST runs March C- on the three SRAMs of every partition at once, at
 speed on ``clk``. You raise ``mbist_mode`` with both resets released and
 ``test_mode`` and ``scan_en`` low. Every channel is released and the maps
 become invalid. ``mbist_done`` rises when every partition has finished, 2,567
-cycles after ``mbist_mode`` in the final netlist of top run 3. ``mbist_fail[c]``
+cycles after ``mbist_mode`` in the final netlist of top run 10. ``mbist_fail[c]``
 is set for partition ``c`` on any mismatch. Both stay until ``mbist_mode``
 falls. The SRAM contents are undefined afterwards.
 
@@ -313,8 +315,8 @@ full dwell. The benches' ``+test=workload`` run gives its activity.
 =========  ========  =============================================  ======================
 Level      Power     Note                                           Run
 =========  ========  =============================================  ======================
-partition  29.4 mW   13.6 mW of it in the SRAMs (estimate)          partition run 13, TT
-top        249 mW  eight partitions included                      top run 9, TT
+partition  29.4 mW   13.6 mW of it in the SRAMs (estimate)          partition run 15, TT
+top        249 mW  eight partitions included                      top run 10, TT
 =========  ========  =============================================  ======================
 
 The IR limits apply at 1.25 times these figures.
@@ -335,7 +337,7 @@ Figures that will change
 
 Times are in ps from a rising edge at the level's own ``clk`` pin.
 
-Partition run 13 (``299f1f2``):
+Partition run 15 (``b2af640``), the layout of run 13:
 
 ==========================================  ==============  ==============  ==============
 Figure                                      SS              TT              FF
@@ -356,7 +358,7 @@ clock buffers                     0.468% at                     0.5%
                                   ``clkbuf_leaf_37_clk_regs``
 ================================  ============================  =============
 
-Top run 9 (``ec03eab``) on partition run 13:
+Top run 10 (``b2af640``) on partition run 15:
 
 ==========================================  ==============  ==============  ==============
 Figure                                      SS              TT              FF
@@ -397,13 +399,11 @@ Open items
 The following stand in ``signoff/pending`` with their figures and causes.
 
 * Flat timing across both levels: setup -12.3 ps at SS on PHY inputs into
-  the partitions' early port registers (top run 9 on partition run 13). The
-  partition's 680 ps PHY budget rests on a top share of OCV of 26 ps, and
-  the built share is 28.9 ps.
+  the partitions' early port registers (top run 10 on partition run 15).
+  Flat timing asks 700 ps and -16 ps outside the partition's PHY inputs,
+  which partition run 14 did not close.
 * The top's clock-buffer IR share at the partitions' supply pins, 1.352%
-  against 1.1% (top run 9); the sum over both levels passes at 1.458%.
-* Top run 9's ECO ended by hand after its first round, so ``make`` does not
-  yet reproduce the top's final database.
+  against 1.1% (top run 10); the sum over both levels passes at 1.458%.
 
 Each sign-off mode holds ``test_mode``, ``scan_en`` and ``mbist_mode``
 constant, so a change of one of them is not timed at either level yet.
