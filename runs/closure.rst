@@ -802,3 +802,21 @@ SS and hold +4.6 ps at FF, ``clk`` taps 317.6 to 325.3 ps at SS (7.7 ps
 apart) and 238.0 to 244.7 ps at FF, and 7.1 um of the 4,554 um trunk on M4,
 the figures of top run 9. So ``make`` now gives the top that run 9 took by
 hand. Its SLVT share is 2.8%.
+
+Sign-off of top run 10 (``signoff run signoff/bmm_top.toml -j 8 --record``
+from a checkout with the lock, 28 minutes, with partition run 15's views and
+GDS)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    SIGNOFF PASS bmm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures in ``runs/signoff.csv`` equal top run 9's. On its final database
+the top's own gatesim passed (four-state after reset; BIST done after 2,567
+cycles with no fail; scan shift through 144 chains of 53,268 flops, the
+longest 388), the SLVT share is 2.8%, the top's clock-buffer IR share reads
+1.352% against 1.1% (CLOCK IR FAIL, pending), the sum over both levels
+passes at 1.458% (VSS, ``u_chan3/clkbuf_0_checker_clk``), and flat timing
+reads the figures of top run 9 (setup -12.3 ps at SS, hold +0.7 ps at FF,
+FLAT TIMING FAIL, pending). ``make own-checks-bad-inputs`` was not run on
+these databases.
+

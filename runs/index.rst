@@ -51,6 +51,7 @@ ec03eab    bmm_top   ECO round 2, run 9  stopped   n/a       n/a        0       
 ec03eab    bmm_top   sign-off, run 9     +0.7      0         +4.6       0         0        1,366.0 x 79.7 um, record    ``closure.rst``
 a854d94    bmm_chan  ECO stage, run 14   -40.8     -216.1    -4.4       0         0        160.7 x 64.3 um, stopped     ``closure.rst``
 b2af640    bmm_chan  sign-off, run 15    +3.6      0         +0.2       0         0        160.7 x 64.3 um, of record   ``closure.rst``
+b2af640    bmm_top   sign-off, run 10    +0.7      0         +4.6       0         0        1,366.0 x 79.7 um, record    ``closure.rst``
 =========  ========  ==================  ========  ========  =========  ========  =======  ===========================  =========================
 
 ``reruns.rst`` records reruns of the views, streaming, fill and synthesis on

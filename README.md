@@ -23,7 +23,11 @@ Partition run 15 (`b2af640`, built by `make` with 8 threads) is the partition
 of record. Its final DEF, netlist and views are byte for byte those of run 13,
 and it passes sign-off and the partition's own checks (port registers,
 clock-buffer IR, utilization, SLVT share, scan shift, BIST and four-state on
-the final netlist). TOP_STATUS
+the final netlist). Top run 10 (`b2af640`, built by `make` from
+synthesis on run 15's views, with 6 threads) is the top of record, with the
+figures of top run 9: setup +0.7 ps at SS, hold +4.6 ps at FF, every PHY port
+met. Its ECO discarded a second round on which the router stopped and kept
+the first, the database that run 9 had to take by hand.
 
 The closure runs of `runs/closure.rst` cut the clock insertion and restate
 the PHY budget with each level's share of OCV. The partition's mean clock
@@ -45,32 +49,32 @@ in `func`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, partition | 941 ps, setup slack >= 0 | +3.6 ps, every mode | sign-off, partition run 13, `299f1f2` |
-| Core clock at SS, top | 941 ps, setup slack >= 0 | +0.7 ps (`u_guard_check`); PHY inputs +4.4 ps; outputs met | top sign-off, run 9, `ec03eab` |
-| Hold at FF | >= 0 | +0.2 ps (partition); +4.6 ps on `phy_rdata` at FF (top) | partition run 13; top run 9 |
-| Slew, capacitance | Liberty limits | met at both levels; clock slew 57.0 ps (partition) and 51.4 ps (top) at TT against 60 ps | partition run 13; top run 9 |
+| Core clock at SS, partition | 941 ps, setup slack >= 0 | +3.6 ps, every mode | sign-off, partition run 15, `b2af640` |
+| Core clock at SS, top | 941 ps, setup slack >= 0 | +0.7 ps (`u_guard_check`); PHY inputs +4.4 ps; outputs met | top sign-off, run 10, `b2af640` |
+| Hold at FF | >= 0 | +0.2 ps (partition); +4.6 ps on `phy_rdata` at FF (top) | partition run 15; top run 10 |
+| Slew, capacitance | Liberty limits | met at both levels; clock slew 57.0 ps (partition) and 51.4 ps (top) at TT against 60 ps | partition run 15; top run 10 |
 | Map throughput | point_cycles x slices <= 18,432 | 768 x 24 = 18,432 | both benches, `+test=workload` |
 | Refresh-due to release | <= 7 cycles port to port | 6 | `bmm_top_tb`, every run with a refresh-due request |
-| Partition cells | estimate 23,000, ceiling 46,000 | 24,615 after synthesis | sign-off, partition run 13 |
-| Top's own cells | estimate 10,000, ceiling 20,000 | 20,617 after synthesis, port buffers included (sign-off's size check allows 1.5 times the ceiling) | top sign-off, run 3 |
-| Partition outline | 1:2.5, 53% utilization | die 160.704 x 64.260 um (10,327 um2), core 159.624 x 63.180 um (10,085 um2); 52.62% by the stated basis | `scripts/check_utilization.tcl`, partition run 13 |
-| Top outline | partitions in one row, channels <= 12 um | eight partitions in one row with 10.044 um channels, die 1,365.984 x 79.650 um (108,800 um2), core 1,364.904 x 78.570 um (107,240 um2) | top sign-off, run 9 |
-| SLVT share | <= 32% of cells | 6.5% (partition), 2.8% (top) | `scripts/check_vt_share.tcl`, partition run 13, top run 9 |
-| Port registers at FF | within 10 ps of the mean clock arrival | 9.0 ps (13.9 ps at SS), `u_phy_port.phy_wdata[260]` | `scripts/check_port_skew.tcl`, partition run 13 |
-| Static IR drop, rails | 3% a rail at 1.25 x power (partition 0.8%, top 1.6% at workload power) | partition 0.468% at 29.4 mW (run 13); top 1.352% (VDD) and 1.339% (VSS) at 249.2 mW | sign-off `ir`, partition run 13, top run 9 |
-| Static IR drop, clock buffers | 2% at 1.25 x power on the sum of both levels (partition 0.5%, top 1.1% at workload power) | partition 0.468% (run 13); top 1.352% at the partitions' supply pins (8 of 676 cell rails over 1.1%, all partitions judged at their pins); sum over both levels 1.458% (VSS, `u_chan3`), 0 of 4,146 over 1.6% | `scripts/check_clock_ir.tcl` and `scripts/check_clock_ir_sum.tcl` on sign-off's voltages |
+| Partition cells | estimate 23,000, ceiling 46,000 | 24,615 after synthesis | sign-off, partition run 15 |
+| Top's own cells | estimate 10,000, ceiling 20,000 | 20,625 after synthesis, port buffers included (sign-off's size check allows 1.5 times the ceiling) | top sign-off, run 10 |
+| Partition outline | 1:2.5, 53% utilization | die 160.704 x 64.260 um (10,327 um2), core 159.624 x 63.180 um (10,085 um2); 52.62% by the stated basis | `scripts/check_utilization.tcl`, partition run 15 |
+| Top outline | partitions in one row, channels <= 12 um | eight partitions in one row with 10.044 um channels, die 1,365.984 x 79.650 um (108,800 um2), core 1,364.904 x 78.570 um (107,240 um2) | top sign-off, run 10 |
+| SLVT share | <= 32% of cells | 6.5% (partition), 2.8% (top) | `scripts/check_vt_share.tcl`, partition run 15, top run 10 |
+| Port registers at FF | within 10 ps of the mean clock arrival | 9.0 ps (13.9 ps at SS), `u_phy_port.phy_wdata[260]` | `scripts/check_port_skew.tcl`, partition run 15 |
+| Static IR drop, rails | 3% a rail at 1.25 x power (partition 0.8%, top 1.6% at workload power) | partition 0.468% at 29.4 mW (run 15); top 1.352% (VDD) and 1.339% (VSS) at 249.2 mW | sign-off `ir`, partition run 15, top run 10 |
+| Static IR drop, clock buffers | 2% at 1.25 x power on the sum of both levels (partition 0.5%, top 1.1% at workload power) | partition 0.468% (run 15); top 1.352% at the partitions' supply pins (8 of 676 cell rails over 1.1%, all partitions judged at their pins); sum over both levels 1.458% (VSS, `u_chan3`), 0 of 4,146 over 1.6% | `scripts/check_clock_ir.tcl` and `scripts/check_clock_ir_sum.tcl` on sign-off's voltages |
 | Benches, coverage and mutants | every run passes; 90% lines and branches; mutants 85% and 70% | every run passes at both levels; mutants 28 of 30 and 20 of 20 (partition), 30 of 30 and 19 of 20 (top) | `signoff run --only design,bench,coverage,mutants` |
-| Memory BIST, scan shift, four-state after reset on the final netlist | pass | partition pass (17 chains, `make gatesim-bmm_chan`, run 13); top: sign-off's `gatesim` passes on run 9, the top's own runs were last made on top run 3 | partition run 13; top runs 3 and 9 |
-| DRC, LVS, routing | kit rules | clean at both levels (DRC of the top on the windows that sign-off samples) | partition run 13; top run 9 |
-| Flat timing across both levels | setup and hold >= 0 | setup -12.3 ps at SS on PHY inputs; hold +0.7 ps at FF; shift and TT met | `scripts/flat_timing.tcl`, top run 9 on partition run 13 |
+| Memory BIST, scan shift, four-state after reset on the final netlist | pass | pass at both levels: partition 17 chains; top 144 chains (53,268 flops), BIST done after 2,567 cycles, four-state after reset | `make gatesim-bmm_chan`, partition run 15; the same scripts on top run 10 |
+| DRC, LVS, routing | kit rules | clean at both levels (DRC of the top on the windows that sign-off samples) | partition run 15; top run 10 |
+| Flat timing across both levels | setup and hold >= 0 | setup -12.3 ps at SS on PHY inputs; hold +0.7 ps at FF; shift and TT met | `scripts/flat_timing.tcl`, top run 10 on partition run 15 |
 
-Partition run 13 was built with `make bmm_chan-final bmm_chan-views` from
-an empty build folder at `299f1f2` with 8 threads, and its ECO, run again at
-`ec03eab`, gave the same report and final DEF. Top run 9 was built on run
-13's views with 8 threads by `make bmm_top-final bmm_top-views` from an
-empty top build folder, through detailed routing and the ECO's first round;
-that round's database was then taken as the ECO's result by hand (see
-above). `make signoff` has not been run as one command. Timing is sign-off's, on extracted
+Partition run 15 was built with `make bmm_chan-final bmm_chan-views` at
+`b2af640` with 8 threads, from the placement onwards, and its final DEF and
+views equal run 13's. Top run 10 was built by `make bmm_top-final
+bmm_top-views` on those views from synthesis, with 6 threads. Both were
+signed off with `signoff run --record` from a checkout with the lock, and
+the own checks ran on their final databases. `make signoff` has not been run
+as one command. Timing is sign-off's, on extracted
 parasitics with 5% OCV and the 28 ps and 8 ps uncertainties, one corner a
 session. The SRAM Liberty is typical only, so SRAM paths carry a 10% derate
 and the figures that rest on it, SRAM power and IR among them, are estimates.
@@ -156,7 +160,8 @@ holding sign-off's partition power in mW, to match sign-off's figures.
 - The ECO pads hold misses that the resizer leaves with SLVT `BUFx2`
   cells. The 23 ps of setup that a pad needs is read from the Liberty delay
   at one load, not derived in the script.
-- TOP_GATESIM_WEAKNESS
+- Top run 10 was built with 6 threads, so a rebuild with the default 8 may
+  route differently. Its global route equals run 9's, built with 8.
 - An ECO round that follows another in the same OpenROAD session stopped
   with a segmentation fault in `repair_timing` on partition runs 10 and 11,
   so each round runs in a session of its own.
