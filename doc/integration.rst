@@ -316,7 +316,7 @@ full dwell. The benches' ``+test=workload`` run gives its activity.
 Level      Power     Note                                           Run
 =========  ========  =============================================  ======================
 partition  29.4 mW   13.6 mW of it in the SRAMs (estimate)          partition run 15, TT
-top        249 mW  eight partitions included                      top run 10, TT
+top        249 mW    eight partitions included                    top run 10, TT
 =========  ========  =============================================  ======================
 
 The IR limits apply at 1.25 times these figures.
