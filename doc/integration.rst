@@ -316,7 +316,7 @@ full dwell. The benches' ``+test=workload`` run gives its activity.
 Level      Power     Note                                           Run
 =========  ========  =============================================  ======================
 partition  29.4 mW   13.6 mW of it in the SRAMs (estimate)          partition run 15, TT
-top        249 mW    eight partitions included                    top run 10, TT
+top        249 mW    eight partitions included                      top run 10, TT
 =========  ========  =============================================  ======================
 
 The IR limits apply at 1.25 times these figures.
@@ -371,7 +371,7 @@ partition ``clk`` pins                      317.6 to 325.3                  238.
 ``clk`` clock-tree-path arcs, max           318.8, 352.8    268.9, 295.7    242.6, 264.8
 ``ring_clk`` clock-tree-path arcs, min      355.4, 391.4    297.0, 324.5    265.9, 288.3
 ``ring_clk`` clock-tree-path arcs, max      444.9, 493.0    369.8, 405.3    330.2, 358.5
-worst PHY input slack                       +4.4 setup                 +4.6 hold
+worst PHY input slack                       +4.4 setup                      +4.6 hold
 ==========================================  ==============  ==============  ==============
 
 ================================  ============================  =============
