@@ -375,11 +375,11 @@ worst PHY input slack                       +4.4 setup                      +4.6
 ==========================================  ==============  ==============  ==============
 
 ================================  ============================  =============
-IR drop at 249 mW            Measured                      Share
+IR drop at 249 mW                 Measured                      Share
 ================================  ============================  =============
 every rail                        VDD 1.352% in ``u_chan3``,
-                                  VSS 1.339%                 1.6%
-partition supply pins             1.352%                 1.1%
+                                  VSS 1.339%                    1.6%
+partition supply pins             1.352%                        1.1%
 ================================  ============================  =============
 
 Arcs are given as rise, fall. The mean arrivals, their ranges and the
