@@ -63,7 +63,7 @@ in `func`.
 | Port registers at FF | within 10 ps of the mean clock arrival | 9.0 ps (13.9 ps at SS), `u_phy_port.phy_wdata[260]` | `scripts/check_port_skew.tcl`, partition run 15 |
 | Static IR drop, rails | 3% a rail at 1.25 x power (partition 0.8%, top 1.6% at workload power) | partition 0.468% at 29.4 mW (run 15); top 1.352% (VDD) and 1.339% (VSS) at 249.2 mW | sign-off `ir`, partition run 15, top run 10 |
 | Static IR drop, clock buffers | 2% at 1.25 x power on the sum of both levels (partition 0.5%, top 1.1% at workload power) | partition 0.468% (run 15); top 1.352% at the partitions' supply pins (8 of 676 cell rails over 1.1%, all partitions judged at their pins); sum over both levels 1.458% (VSS, `u_chan3`), 0 of 4,146 over 1.6% | `scripts/check_clock_ir.tcl` and `scripts/check_clock_ir_sum.tcl` on sign-off's voltages |
-| Benches, coverage and mutants | every run passes; 90% lines and branches; mutants 85% and 70% | every run passes at both levels; mutants 28 of 30 and 20 of 20 (partition), 30 of 30 and 19 of 20 (top) | `signoff run --only design,bench,coverage,mutants` |
+| Benches, coverage and mutants | every run passes; 90% lines and branches; mutants 85% and 70% | every run passes at both levels; mutants 28 of 30 and 20 of 20 (partition), 30 of 30 and 19 of 20 (top), equivalent mutants left out | sign-off, partition run 15 and top run 10, `b2af640` |
 | Memory BIST, scan shift, four-state after reset on the final netlist | pass | pass at both levels: partition 17 chains; top 144 chains (53,268 flops), BIST done after 2,567 cycles, four-state after reset | `make gatesim-bmm_chan`, partition run 15; the same scripts on top run 10 |
 | DRC, LVS, routing | kit rules | clean at both levels (DRC of the top on the windows that sign-off samples) | partition run 15; top run 10 |
 | Flat timing across both levels | setup and hold >= 0 | setup -12.3 ps at SS on PHY inputs; hold +0.7 ps at FF; shift and TT met | `scripts/flat_timing.tcl`, top run 10 on partition run 15 |
