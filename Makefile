@@ -206,5 +206,22 @@ pictures: build/bmm_chan/final.odb build/bmm_top/final.odb build/bmm_top/reports
 	$(SMALL_PICTURE) build/bmm_top/reports/final.png runs/bmm_top_final.png
 	$(SMALL_PICTURE) build/bmm_top/reports/final_detail.png runs/bmm_top_route_detail.png
 
+# IR maps of both levels on sign-off's voltages at workload power
+# Sign-off's top voltages hold one node for each partition instance, its worst
+# pin, so the top's map shows each partition as one point. Red stands at each
+# level's rail share.
+IR_MAP_SHARE_bmm_chan := 0.8
+IR_MAP_SHARE_bmm_top := 1.6
+IR_MAP_OPTIONS_bmm_chan := --pixel 0.54 --scale 2 --fill 1
+IR_MAP_OPTIONS_bmm_top := --pixel 1.5 --fill 3
+IR_MAP_NAME_bmm_chan := partition
+IR_MAP_NAME_bmm_top := top
+
+.PHONY: ir-maps
+ir-maps: build/signoff/bmm_chan/ir/VDD.voltage.csv build/signoff/bmm_top/ir/VDD.voltage.csv
+	$(foreach level,bmm_chan bmm_top,$(foreach rail,VDD VSS,python3 scripts/ir_map.py build/signoff/$(level)/ir $(rail) \
+	  runs/ir_$(IR_MAP_NAME_$(level))_signoff_$(rail).png --red $(IR_MAP_SHARE_$(level)) $(IR_MAP_OPTIONS_$(level)) \
+	  --die $$(awk '/^  SIZE/ { print $$2, $$4; exit }' build/$(level)/views/$(level).lef) && )) true
+
 include mk/power.mk
 include mk/top_route.mk

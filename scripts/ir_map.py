@@ -73,10 +73,11 @@ for row in range(rows - 1, -1, -1):
             image += bytes((int(510 * (level - 0.5)), int(255 * (2 - 2 * level)), 0))
 
 # write it through a PPM
+# ImageMagick's date chunks are left out, so equal voltages give an equal file.
 ppm = options.output + ".ppm"
 with open(ppm, "wb") as picture:
     picture.write(f"P6\n{columns} {rows}\n255\n".encode() + bytes(image))
-subprocess.run(["convert", ppm, "-scale", f"{100 * options.scale}%", options.output], check=True)
+subprocess.run(["convert", ppm, "-scale", f"{100 * options.scale}%", "-define", "png:exclude-chunks=date,time", options.output], check=True)
 os.remove(ppm)
 top = max(worst.values())
 print(f"ir_map: {options.output}, {columns} x {rows} pixels of {options.pixel} um, red at {options.red}%, worst {100 * top / options.supply:.3f}%")
