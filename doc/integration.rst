@@ -7,11 +7,12 @@ partition ``bmm_chan`` is hardened once and placed eight times inside the top
 ``bmm_top``, and ``bmm_top`` is the block that you place on the base die. A
 base die serving 32 channels holds four of them.
 
-The design is not signed off. The partition passes sign-off at partition run
-15 (``b2af640``), whose layout and views are those of run 13. The top of
-record is top run 10 (``b2af640``), built by ``make`` on those views, with
-the figures of top run 10. It passes sign-off, and flat timing across both
-levels still misses setup by 12.3 ps at SS on PHY inputs. Every figure below names its run. The figures
+The design is not signed off. This guide describes release 1.0
+(``2716e8a``), which one ``make signoff`` built and checked from a clean
+checkout. Its layouts and views are byte for byte those of partition run 15
+and top run 10, so the figures below name those runs. Both levels pass
+sign-off, and flat timing across both levels still misses setup by 12.3 ps
+at SS on PHY inputs. Every figure below names its run. The figures
 that later runs may change (clock insertion, PHY window, IR) stand only in
 the two tables under `Figures that will change`_, and the text refers to
 them.
@@ -158,6 +159,13 @@ The shares add up to the whole of both limits, measured from ideal sources at
 the bumps. Any drop in the bumps, the package or your grid above them is
 therefore outside these limits and must be budgeted at chip level. The
 measured drops are in the tables below.
+
+``make ir-maps`` draws the drop of each rail of both levels at sign-off's
+workload power into ``runs/`` (``ir_partition_signoff_VDD.png`` and the
+like), from the voltage tables that sign-off writes to
+``build/signoff/LEVEL/ir/RAIL.voltage.csv``. The top's table holds one node
+for each partition instance, its worst pin, so the top's maps show each
+partition as one point. Blue is no drop and red is the level's rail share.
 
 Clocks
 ------
@@ -400,8 +408,11 @@ The following stand in ``signoff/pending`` with their figures and causes.
 
 * Flat timing across both levels: setup -12.3 ps at SS on PHY inputs into
   the partitions' early port registers (top run 10 on partition run 15).
-  Flat timing asks 700 ps and -16 ps outside the partition's PHY inputs,
-  which partition run 14 did not close.
+  Flat timing asks 700 ps outside the partition's PHY inputs, which
+  partition run 14 did not close. A trial that swapped 145 buffers on those
+  paths to SLVT met flat setup. The next release is planned to carry it,
+  which changes the partition's netlist, Liberty and VT layers but, as in
+  the trial, no cell position and no wire.
 * The top's clock-buffer IR share at the partitions' supply pins, 1.352%
   against 1.1% (top run 10); the sum over both levels passes at 1.458%.
 

@@ -52,6 +52,9 @@ ec03eab    bmm_top   sign-off, run 9     +0.7      0         +4.6       0       
 a854d94    bmm_chan  ECO stage, run 14   -40.8     -216.1    -4.4       0         0        160.7 x 64.3 um, stopped     ``closure.rst``
 b2af640    bmm_chan  sign-off, run 15    +3.6      0         +0.2       0         0        160.7 x 64.3 um, of record   ``closure.rst``
 b2af640    bmm_top   sign-off, run 10    +0.7      0         +4.6       0         0        1,366.0 x 79.7 um, record    ``closure.rst``
+b2af640    bmm_chan  VT swap, trial      -1.5      -1.5      +3.0       0         n/a      160.7 x 64.3 um, at 700 ps   ``closure.rst``
+2716e8a    bmm_chan  sign-off, release   +3.6      0         +0.2       0         0        160.7 x 64.3 um, 1.0         ``closure.rst``
+2716e8a    bmm_top   sign-off, release   +0.7      0         +4.6       0         0        1,366.0 x 79.7 um, 1.0       ``closure.rst``
 =========  ========  ==================  ========  ========  =========  ========  =======  ===========================  =========================
 
 ``reruns.rst`` records reruns of the views, streaming, fill and synthesis on

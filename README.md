@@ -12,22 +12,21 @@ guard check, event queue and the first node of the register ring.
 
 ![bmm_top with its eight partitions, routed](runs/bmm_top_final.png)
 
-The design is not signed off. Both levels pass `signoff run` (SIGNOFF PASS,
-their figures in `runs/signoff.csv`), but flat timing across both levels
-misses setup by 12.3 ps at SS on PHY inputs into the partitions' early port
-registers, and the top's own clock-buffer IR share reads 1.352% at the
+The design is not signed off. Release 1.0 is `2716e8a`, built and checked
+by one `make signoff` from a clean checkout with 8 threads (`runs/closure.rst`,
+"Release 1.0"). Both levels pass `signoff run` (SIGNOFF PASS, their figures
+in `runs/signoff.csv`), and every own check passes but two, which stand in
+`signoff/pending` with their figures and causes. Flat timing across both
+levels misses setup by 12.3 ps at SS on PHY inputs into the partitions' early
+port registers. The top's own clock-buffer IR share reads 1.352% at the
 partitions' supply pins against 1.1%, while the sum over both levels passes
-at 1.458%. Each miss stands in `signoff/pending` with its figure and cause.
+at 1.458%.
 
-Partition run 15 (`b2af640`, built by `make` with 8 threads) is the partition
-of record. Its final DEF, netlist and views are byte for byte those of run 13,
-and it passes sign-off and the partition's own checks (port registers,
-clock-buffer IR, utilization, SLVT share, scan shift, BIST and four-state on
-the final netlist). Top run 10 (`b2af640`, built by `make` from
-synthesis on run 15's views, with 6 threads) is the top of record, with the
-figures of top run 9: setup +0.7 ps at SS, hold +4.6 ps at FF, every PHY port
-met. Its ECO discarded a second round on which the router stopped and kept
-the first, the database that run 9 had to take by hand.
+The release run's databases and views are byte for byte those of partition
+run 15 and top run 10, so the figures below name those runs too. A trial on
+partition run 15's final database swapped 145 buffers on `phy_rdata` paths
+from RVT to SLVT, which moves no cell and no wire, and flat timing with top
+run 10 then met setup at SS (+0.7 ps). That swap is not in the flow yet.
 
 The closure runs of `runs/closure.rst` cut the clock insertion and restate
 the PHY budget with each level's share of OCV. The partition's mean clock
@@ -49,8 +48,8 @@ in `func`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, partition | 941 ps, setup slack >= 0 | +3.6 ps, every mode | sign-off, partition run 15, `b2af640` |
-| Core clock at SS, top | 941 ps, setup slack >= 0 | +0.7 ps (`u_guard_check`); PHY inputs +4.4 ps; outputs met | top sign-off, run 10, `b2af640` |
+| Core clock at SS, partition | 941 ps, setup slack >= 0 | +3.6 ps, every mode | sign-off, release 1.0 (`2716e8a`) and partition run 15 |
+| Core clock at SS, top | 941 ps, setup slack >= 0 | +0.7 ps (`u_guard_check`); PHY inputs +4.4 ps; outputs met | top sign-off, release 1.0 and top run 10 |
 | Hold at FF | >= 0 | +0.2 ps (partition); +4.6 ps on `phy_rdata` at FF (top) | partition run 15; top run 10 |
 | Slew, capacitance | Liberty limits | met at both levels; clock slew 57.0 ps (partition) and 51.4 ps (top) at TT against 60 ps | partition run 15; top run 10 |
 | Map throughput | point_cycles x slices <= 18,432 | 768 x 24 = 18,432 | both benches, `+test=workload` |
@@ -66,15 +65,12 @@ in `func`.
 | Benches, coverage and mutants | every run passes; 90% lines and branches; mutants 85% and 70% | every run passes at both levels; mutants 28 of 30 and 20 of 20 (partition), 30 of 30 and 19 of 20 (top), equivalent mutants left out | sign-off, partition run 15 and top run 10, `b2af640` |
 | Memory BIST, scan shift, four-state after reset on the final netlist | pass | pass at both levels: partition 17 chains; top 144 chains (53,268 flops), BIST done after 2,567 cycles, four-state after reset | `make gatesim-bmm_chan`, partition run 15; the same scripts on top run 10 |
 | DRC, LVS, routing | kit rules | clean at both levels (DRC of the top on the windows that sign-off samples) | partition run 15; top run 10 |
-| Flat timing across both levels | setup and hold >= 0 | setup -12.3 ps at SS on PHY inputs; hold +0.7 ps at FF; shift and TT met | `scripts/flat_timing.tcl`, top run 10 on partition run 15 |
+| Flat timing across both levels | setup and hold >= 0 | setup -12.3 ps at SS on PHY inputs; hold +0.7 ps at FF; shift and TT met | `scripts/flat_timing.tcl`, release 1.0 |
 
-Partition run 15 was built with `make bmm_chan-final bmm_chan-views` at
-`b2af640` with 8 threads, from the placement onwards, and its final DEF and
-views equal run 13's. Top run 10 was built by `make bmm_top-final
-bmm_top-views` on those views from synthesis, with 6 threads. Both were
-signed off with `signoff run --record` from a checkout with the lock, and
-the own checks ran on their final databases. `make signoff` has not been run
-as one command. Timing is sign-off's, on extracted
+Release 1.0 ran `make signoff` at `2716e8a` from a clean checkout, and
+its builds equal partition run 15 (`b2af640`, from the placement onwards)
+and top run 10 (`b2af640`, 6 threads) file for file, so every figure in the
+table is that run's. Timing is sign-off's, on extracted
 parasitics with 5% OCV and the 28 ps and 8 ps uncertainties, one corner a
 session. The SRAM Liberty is typical only, so SRAM paths carry a 10% derate
 and the figures that rest on it, SRAM power and IR among them, are estimates.
@@ -114,7 +110,8 @@ gives equal files (`runs/reruns.rst`). Placement and routing repeat exactly only
 count, and `THREADS` defaults to the 8 of the runs of record. `make
 bmm_chan-place` and `make bmm_top-place` build one level, and the stage
 targets are listed in the Makefile. `make pictures` writes the small layout
-pictures in `runs/` with ImageMagick. `make clock_ir_sum` sums both
+pictures in `runs/` with ImageMagick. `make ir-maps` draws the IR maps of both
+levels in `runs/` from sign-off's voltages. `make clock_ir_sum` sums both
 levels' IR drops at every clock cell with the top at placement, so that a grid
 change can be judged before routing. Give it `PARTITION_POWER=FILE`, a file
 holding sign-off's partition power in mW, to match sign-off's figures.
@@ -150,7 +147,9 @@ holding sign-off's partition power in mW, to match sign-off's figures.
   early port registers of the partitions, while the top's own sign-off, on
   the partition views, meets it. Partition run 14 at 700 ps and -16 ps did
   not close: the ECO's hold buffers and pads, legalized up to 8 um away in
-  the crowded PHY strip, cost up to 40.8 ps of setup once routed.
+  the crowded PHY strip, cost up to 40.8 ps of setup once routed. The hold
+  buffers on those paths are RVT, which costs about 2.5 ps at SS for each
+  picosecond of hold at FF.
 - The partition's hold at FF (+0.2 ps) lies at its limit, and flat timing's
   hold at FF is +0.7 ps.
 - The ECO's router stops with DRT-1231 on the SE pins of two `gen_agent[4]`
@@ -160,17 +159,19 @@ holding sign-off's partition power in mW, to match sign-off's figures.
 - The ECO pads hold misses that the resizer leaves with SLVT `BUFx2`
   cells. The 23 ps of setup that a pad needs is read from the Liberty delay
   at one load, not derived in the script.
-- Top run 10 was built with 6 threads, so a rebuild with the default 8 may
-  route differently. Its global route equals run 9's, built with 8.
 - An ECO round that follows another in the same OpenROAD session stopped
   with a segmentation fault in `repair_timing` on partition runs 10 and 11,
   so each round runs in a session of its own.
-- `make signoff` has not been run as one command from a clean checkout.
+- `make signoff` takes about four and a half hours with 8 threads, because
+  its steps run one after another.
+- The top's IR maps show each partition as one point, because sign-off's
+  top voltages hold one node for each partition instance.
 
 ## Open items
 
 `signoff/pending` lists what sign-off and the project's own checks fail on
-the runs of record, with figures. The next work is room in the partition's
-PHY strip for the padding that 700 ps and -16 ps need, so that flat timing
-meets setup, the top built again on that partition with 8 threads, and then
-one `make signoff` from a clean checkout.
+release 1.0, with figures. The next work is the SLVT swap of the trial as the
+last step of the partition's ECO, with the PHY inputs at 700 ps, and a test
+of changed cells that keeps the wires of a cell whose footprint did not
+change. Both levels are then built again, and the next release comes from
+one `make signoff` on that commit.
