@@ -22,8 +22,8 @@ port registers. The top's own clock-buffer IR share reads 1.352% at the
 partitions' supply pins against 1.1%, while the sum over both levels passes
 at 1.458%.
 
-The release run's databases and views are byte for byte those of partition
-run 15 and top run 10, so the figures below name those runs too. A trial on
+The release run's final DEF, GDS and views are byte for byte those of
+partition run 15 and top run 10, so the figures below name those runs too. A trial on
 partition run 15's final database swapped 145 buffers on `phy_rdata` paths
 from RVT to SLVT, which moves no cell and no wire, and flat timing with top
 run 10 then met setup at SS (+0.7 ps). That swap is not in the flow yet.
@@ -68,8 +68,9 @@ in `func`.
 | Flat timing across both levels | setup and hold >= 0 | setup -12.3 ps at SS on PHY inputs; hold +0.7 ps at FF; shift and TT met | `scripts/flat_timing.tcl`, release 1.0 |
 
 Release 1.0 ran `make signoff` at `2716e8a` from a clean checkout, and
-its builds equal partition run 15 (`b2af640`, from the placement onwards)
-and top run 10 (`b2af640`, 6 threads) file for file, so every figure in the
+its final DEF, GDS, views and reports equal those of partition run 15
+(`b2af640`, from the placement onwards) and top run 10 (`b2af640`, 6
+threads), so every figure in the
 table is that run's. Timing is sign-off's, on extracted
 parasitics with 5% OCV and the 28 ps and 8 ps uncertainties, one corner a
 session. The SRAM Liberty is typical only, so SRAM paths carry a 10% derate
