@@ -86,7 +86,7 @@ own-checks-bad-inputs: build/bmm_chan/place_global.odb build/bmm_chan/route.odb 
 	$(call expect_failure,LEVEL=bmm_chan BUILD_DIR=build/cases/eco_judgement THREADS=$(THREADS) ECO_ROUND="0 0 0 0 1" \
 	  ECO_DATABASE=build/bmm_chan/route.odb $(OPENROAD) flow/eco.tcl \
 	  ,round 1 was discarded and the result of round 0 misses setup,$(BAD_INPUT_DIR)/eco_judgement.log)
-	@echo "own-checks-bad-inputs: every own check failed on its bad input"
+	@echo "BAD INPUTS PASS: every own check failed on its bad input"
 
 # everything that sign-off needs, in order
 # A failed build step leaves the steps after it unrun. A failed check whose
