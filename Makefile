@@ -209,9 +209,7 @@ pictures: build/bmm_chan/final.odb build/bmm_top/final.odb build/bmm_top/reports
 # IR maps of both levels on sign-off's voltages at workload power
 # Sign-off's top voltages hold one node for each partition instance, its worst
 # pin, so the top's map shows each partition as one point. Red stands at each
-# level's rail share.
-IR_MAP_SHARE_bmm_chan := 0.8
-IR_MAP_SHARE_bmm_top := 1.6
+# level's rail share, its ir_drop_pct limit.
 IR_MAP_OPTIONS_bmm_chan := --pixel 0.54 --scale 2 --fill 1
 IR_MAP_OPTIONS_bmm_top := --pixel 1.5 --fill 3
 IR_MAP_NAME_bmm_chan := partition
@@ -220,7 +218,8 @@ IR_MAP_NAME_bmm_top := top
 .PHONY: ir-maps
 ir-maps: build/signoff/bmm_chan/ir/VDD.voltage.csv build/signoff/bmm_top/ir/VDD.voltage.csv
 	$(foreach level,bmm_chan bmm_top,$(foreach rail,VDD VSS,python3 scripts/ir_map.py build/signoff/$(level)/ir $(rail) \
-	  runs/ir_$(IR_MAP_NAME_$(level))_signoff_$(rail).png --red $(IR_MAP_SHARE_$(level)) $(IR_MAP_OPTIONS_$(level)) \
+	  runs/ir_$(IR_MAP_NAME_$(level))_signoff_$(rail).png $(IR_MAP_OPTIONS_$(level)) \
+	  --red $$(awk '/^ir_drop_pct *=/ { print $$3; exit }' signoff/$(level).limits.toml) \
 	  --die $$(awk '/^  SIZE/ { print $$2, $$4; exit }' build/$(level)/views/$(level).lef) && )) true
 
 include mk/power.mk
