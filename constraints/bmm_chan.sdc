@@ -70,8 +70,9 @@ set ring_clock [at_mean_arrival ring_clk]
 # Port budgets outside the partition, derived from the top's.
 # PHY: 612 ps outside the top's pins, plus the top's port buffer and its
 # share of the clock OCV (specification, PHY window). Flat timing asks 700 ps
-# and -16 ps for the inputs, which the partition's PHY strip could not take
-# yet, so they stay at 680 ps and -12 ps.
+# and -16 ps for the inputs. Repair to that budget lost its setup in the PHY
+# strip once routed, so placement and repair work to 680 ps and -12 ps, and
+# the ECO's VT swap works to 700 ps and -16 ps (bmm_chan.swap.sdc).
 # North: the top's agents register both ways, so 55% of the period, 518 ps,
 # lies outside and 941 - 518 - 28 = 395 ps inside.
 # Ring: 4 ns on ring_clk, the same as the top's ring pins.

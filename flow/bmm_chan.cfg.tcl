@@ -73,5 +73,9 @@ set setup_margin 5
 # latency apart at FF); both now use the BUFx24.
 set hold_margin 0
 
+# ECO
+# The ECO ends with a VT swap on the paths that miss the PHY budget of flat timing.
+set swap_sdc constraints/bmm_chan.swap.sdc
+
 # global routing
 set routing_adjustment 0.25

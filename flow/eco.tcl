@@ -307,6 +307,115 @@ if {[violations_left] && $round < $max_rounds && !$stopped_round} {
   exit
 }
 
+# swap buffers to SLVT where a tighter budget misses
+# Flat timing across both levels reads the PHY inputs' setup about 16 ps below
+# this level's own check (design review C19). Padding the strip for that in
+# the repair lost its setup once routed (partition run 14), so the ECO ends by
+# timing such a level with the budget of its swap SDC and swapping the RVT and
+# LVT buffers of each short path to their SLVT twins, which have the same
+# footprint and pins. No cell moves and no wire changes. A swap that takes an
+# endpoint's hold under the rounds' target is undone, and a buffer that feeds
+# more than one endpoint is left alone. The result is judged in a fresh
+# session on its own extraction.
+proc same_footprint {master other} {
+  if {[$master getWidth] != [$other getWidth] || [$master getHeight] != [$other getHeight]} {
+    return 0
+  }
+  foreach mterm [$master getMTerms] {
+    set twin [$other findMTerm [$mterm getName]]
+    if {$twin eq "NULL"} {
+      return 0
+    }
+    set shapes {}
+    foreach terms [list $mterm $twin] {
+      set boxes {}
+      foreach mpin [$terms getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      lappend shapes [lsort $boxes]
+    }
+    if {[lindex $shapes 0] ne [lindex $shapes 1]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+if {[info exists swap_sdc] && ![info exists env(ECO_SWAPPED)]} {
+  read_sdc $swap_sdc
+  puts "eco: swap timed with $swap_sdc, [slack_line]"
+  dict for {name inst} $port_cells {
+    $inst setDoNotTouch 0
+  }
+  set db [ord::get_db]
+  set swapped 0
+  set tried [dict create]
+  for {set pass 0} {$pass < 6} {incr pass} {
+    # collect each short path's buffers, register first
+    # Path objects do not survive replace_cell, so every path is read before
+    # the first swap.
+    set work {}
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 5000 -endpoint_path_count 1 -slack_max $setup_margin] {
+      set buffers {}
+      foreach point [lreverse [get_property $path_end points]] {
+        set pin [get_property $point pin]
+        if {[catch {get_property $pin direction} direction] || $direction ne "output"} {
+          continue
+        }
+        set inst [get_cells -of_objects $pin]
+        if {[regexp {^((BUFx|HB)[0-9a-z]+_ASAP7_75t)_(R|L)$} [get_property $inst ref_name] -> base]} {
+          lappend buffers [list [get_full_name $inst] [get_full_name $pin] ${base}_SL]
+        }
+      }
+      lappend work [list [get_full_name [get_property $path_end endpoint]] $buffers]
+    }
+    puts "eco: swap pass $pass, [llength $work] endpoints under $setup_margin ps"
+
+    # swap towards the port while the endpoint is short of setup
+    set gained 0
+    foreach item $work {
+      lassign $item endpoint_name buffers
+      set endpoint [get_pins $endpoint_name]
+      foreach buffer $buffers {
+        lassign $buffer name pin_name twin
+        if {[dict exists $tried $name] || [get_property $endpoint slack_max] >= $setup_margin} {
+          continue
+        }
+        dict set tried $name 1
+        set inst [get_cells $name]
+        set db_inst [sta::sta_to_db_inst $inst]
+        set master [$db_inst getMaster]
+        set twin_master [$db findMaster $twin]
+        if {$twin_master eq "NULL" || ![same_footprint $master $twin_master] ||
+            [llength [get_fanout -from [get_pins $pin_name] -endpoints_only]] != 1} {
+          continue
+        }
+        replace_cell $inst $twin
+        if {[get_property $endpoint slack_min] < $eco_hold_target} {
+          replace_cell $inst [$master getName]
+          continue
+        }
+        incr gained
+      }
+    }
+    incr swapped $gained
+    puts "eco: swap pass $pass swapped $gained, [slack_line]"
+    if {$gained == 0} {
+      break
+    }
+  }
+  dict for {name inst} $port_cells {
+    $inst setDoNotTouch 1
+  }
+  write_db $build_dir/eco_swap.odb
+  exec env ECO_ROUND=[list $round $changed_cells $rerouted $violations $stopped_round] ECO_SWAPPED=$swapped \
+    ECO_DATABASE=$build_dir/eco_swap.odb LEVEL=$env(LEVEL) BUILD_DIR=$build_dir THREADS=$env(THREADS) \
+    openroad -no_init -exit flow/eco.tcl >@ stdout 2>@ stderr
+  exit
+}
+
 # judge the result against the level's targets
 # The rounds aim 3 ps past the hold margin; the result must meet the margin
 # itself, setup, the slow hold check and the electrical limits.
@@ -346,6 +455,7 @@ puts $report "discarded_round $stopped_round"
 puts $report "changed_cells $changed_cells"
 puts $report "rerouted_nets $rerouted"
 puts $report "router_violations $violations"
+puts $report "vt_swaps [expr {[info exists env(ECO_SWAPPED)] ? $env(ECO_SWAPPED) : 0}]"
 puts $report "setup_wns_ps_slow [sta::format_time [sta::worst_slack_scene slow max] 1]"
 puts $report "setup_tns_ps_slow [sta::format_time [sta::total_negative_slack_scene_cmd slow max] 1]"
 puts $report "hold_wns_ps_fast [sta::format_time [sta::worst_slack_scene fast min] 1]"
