@@ -593,8 +593,9 @@ and the flat and partition reports of those runs, and worked the window
 through at SS and FF. No run was made for the review. Rows C18 to C21 are its
 findings. Partition run 14 was built to the budget of their fixes, 700 ps and
 -16 ps (``79cdeb1``), and did not close in the ECO, so the constraints went
-back to 680 ps and -12 ps (``b2af640``). The specification keeps the
-derivation of what flat timing asks.
+back to 680 ps and -12 ps (``b2af640``). Since ``b806e1a`` the ECO ends
+with a VT swap timed at 700 ps and -16 ps, which release 1.1 used. The
+specification keeps the derivation of what flat timing asks.
 
 .. list-table::
    :header-rows: 1
@@ -614,8 +615,11 @@ derivation of what flat timing asks.
        input fails flat hold at FF.
      - serious
      - The minimum PHY input delay is -16 ps. The late port registers that
-       set hold had 48 ps of setup to spare at SS.
-     - partition run 14 (did not close; open)
+       set hold had 48 ps of setup to spare at SS. Since ``b806e1a`` the
+       ECO's VT swap keeps 3 ps of hold at -16 ps on every endpoint that it
+       changes, while the rounds still repair to -12 ps.
+     - partition run 14 (did not close); release 1.1: flat hold +0.7 ps at
+       FF, not on a PHY path
    * - C19
      - The 697 ps were a sum of parts that no report reads: an 11 ps tap
        spread, of which about 5.7 ps lies on clock stages that launch and
@@ -629,8 +633,10 @@ derivation of what flat timing asks.
      - The budget is 680 ps plus the measured flat-less-partition
        difference (16.3 ps) plus the unused part of the tap bound
        (2.2 ps), rounded to 700 ps. The difference was read on the worst
-       registers only, not on every PHY input of every partition.
-     - partition run 14 (did not close; open)
+       registers only, not on every PHY input of every partition. The
+       ECO's VT swap works to 700 ps (``b806e1a``).
+     - partition run 14 (did not close); release 1.1: flat setup +4.7 ps
+       at SS, partition +0.3 ps at 700 ps in the ECO
    * - C20
      - The budget table still gave 233 ps inside for the PHY inputs, the
        window table a 40 ps port buffer, and the integration guide and

@@ -7,12 +7,13 @@ partition ``bmm_chan`` is hardened once and placed eight times inside the top
 ``bmm_top``, and ``bmm_top`` is the block that you place on the base die. A
 base die serving 32 channels holds four of them.
 
-The design is not signed off. This guide describes release 1.0
-(``2716e8a``), which one ``make signoff`` built and checked from a clean
-checkout. Its layouts and views are byte for byte those of partition run 15
-and top run 10, so the figures below name those runs. Both levels pass
-sign-off, and flat timing across both levels still misses setup by 12.3 ps
-at SS on PHY inputs. Every figure below names its run. The figures
+The design is not signed off. This guide describes release 1.1
+(``5417577``), which one ``make signoff`` built and checked from a clean
+checkout. Its layouts are partition run 16 and top run 11, and the figures
+below name those runs. Both levels pass sign-off, and flat timing across
+both levels passes. The top's clock-buffer IR share at the partitions'
+supply pins stays open (see the open items). Every figure below names its
+run. The figures
 that later runs may change (clock insertion, PHY window, IR) stand only in
 the two tables under `Figures that will change`_, and the text refers to
 them.
@@ -22,7 +23,7 @@ Views
 
 ``make views`` writes the views of both levels from their final databases
 into ``build/bmm_chan/views`` and ``build/bmm_top/views``. It wrote every
-file below for partition run 15 and top run 10.
+file below for partition run 16 and top run 11.
 
 =====================  ===========================================================
 File                   Content
@@ -68,7 +69,7 @@ Outline and pins
 Partition
 ~~~~~~~~~
 
-``bmm_chan`` is 160.704 x 64.260 um (partition run 15). Its long south edge
+``bmm_chan`` is 160.704 x 64.260 um (partition run 16). Its long south edge
 faces its PHY slice. All its signal pins are on M3 and its supply pins on M6.
 Its obstructions cover M1 to M6, so the top can route over it on M7 and
 above.
@@ -91,12 +92,12 @@ supply   M6      2      ``VDD`` and ``VSS``, horizontal straps 0.288 um wide
 
 The top places the eight partitions in one row in orientation R0 with their
 PHY edge south. Partition ``c`` has its origin at x = 4.968 + 170.748c um and
-y = 2.7 um (top run 10), which leaves a 10.044 um channel between neighbours.
+y = 2.7 um (top run 11), which leaves a 10.044 um channel between neighbours.
 
 Top
 ~~~
 
-``bmm_top`` is 1,365.984 x 79.650 um (top run 10). It is placed in orientation
+``bmm_top`` is 1,365.984 x 79.650 um (top run 11). It is placed in orientation
 R0, with its south edge against the PHY.
 
 =======  ======  =====  =========================================================
@@ -123,7 +124,7 @@ Bumps and supply
 Supply enters the top only at bumps on a 50 um pitch, with VDD and VSS
 alternating in a checkerboard. The die is 79.650 um tall, so it holds two bump
 rows, 50 um apart. Sign-off feeds the grid at these bumps and nowhere else
-(top run 10).
+(top run 11).
 
 =========  ============================  ============================
 Row        VDD bump centres (x, um)      VSS bump centres (x, um)
@@ -231,8 +232,10 @@ and the partition repairs hold against that, so the top adds no hold buffer
 on a PHY port (*Jabiru-BMM specification*, "PHY window"). Each top ``phy_``
 port passes through one buffer to its partition pin, and the top adds no
 register on that path. Flat timing across both levels asks 700 ps and
--16 ps for the PHY inputs, which the partition does not meet yet (see the
-open items).
+-16 ps for the PHY inputs. The partition is placed, repaired and signed off
+at 680 ps and -12 ps, and its ECO then swaps the buffers of the PHY input
+paths that miss 700 ps to SLVT (146 in partition run 16, which meets
+700 ps by 0.3 ps). Flat timing of release 1.1 meets setup at SS by 4.7 ps.
 
 Resets
 ------
@@ -297,7 +300,7 @@ top's own           ``[143]``               ``ring_clk``  1       147
 
 Each chain runs from its bit of ``scan_in`` to the same bit of ``scan_out``.
 
-The chain lengths are those of partition run 15 and top run 10, 53,268 flops
+The chain lengths are those of partition run 16 and top run 11, 53,268 flops
 in 144 chains. For shift you set ``test_mode`` and ``scan_en`` to 1 and
 ``mbist_mode`` to 0, and run both clocks at 10 ns (100 MHz), so the longest
 chain loads in 388 cycles. A chain with an odd number of flops shifts out
@@ -309,7 +312,7 @@ Memory BIST runs March C- on the three SRAMs of every partition at once, at
 speed on ``clk``. You raise ``mbist_mode`` with both resets released and
 ``test_mode`` and ``scan_en`` low. Every channel is released and the maps
 become invalid. ``mbist_done`` rises when every partition has finished, 2,567
-cycles after ``mbist_mode`` in the final netlist of top run 10. ``mbist_fail[c]``
+cycles after ``mbist_mode`` in the final netlist of top run 11. ``mbist_fail[c]``
 is set for partition ``c`` on any mismatch. Both stay until ``mbist_mode``
 falls. The SRAM contents are undefined afterwards.
 
@@ -323,8 +326,8 @@ full dwell. The benches' ``+test=workload`` run gives its activity.
 =========  ========  =============================================  ======================
 Level      Power     Note                                           Run
 =========  ========  =============================================  ======================
-partition  29.4 mW   13.6 mW of it in the SRAMs (estimate)          partition run 15, TT
-top        249 mW    eight partitions included                      top run 10, TT
+partition  29.4 mW   13.6 mW of it in the SRAMs (estimate)          partition run 16, TT
+top        249 mW    eight partitions included                      top run 11, TT
 =========  ========  =============================================  ======================
 
 The IR limits apply at 1.25 times these figures.
@@ -345,7 +348,8 @@ Figures that will change
 
 Times are in ps from a rising edge at the level's own ``clk`` pin.
 
-Partition run 15 (``b2af640``), the layout of run 13:
+Partition run 16 (``5417577``), the layout of run 15 with 146 buffers
+swapped to SLVT:
 
 ==========================================  ==============  ==============  ==============
 Figure                                      SS              TT              FF
@@ -355,7 +359,7 @@ Figure                                      SS              TT              FF
 ``clk`` clock-tree-path arcs, min           170.2, 176.9    133.3, 137.1    114.4, 116.5
 ``clk`` clock-tree-path arcs, max           235.5, 257.7    193.8, 206.4    173.6, 181.5
 PHY port registers from the mean            -10.5 to +13.9                  -9.0 to +5.8
-worst setup and hold slack                  +3.6                            +0.2
+worst setup and hold slack                  +6.3                            +0.2
 ==========================================  ==============  ==============  ==============
 
 ================================  ============================  =============
@@ -366,28 +370,28 @@ clock buffers                     0.468% at                     0.5%
                                   ``clkbuf_leaf_37_clk_regs``
 ================================  ============================  =============
 
-Top run 10 (``b2af640``) on partition run 15:
+Top run 11 (``5417577``) on partition run 16:
 
 ==========================================  ==============  ==============  ==============
 Figure                                      SS              TT              FF
 ==========================================  ==============  ==============  ==============
-``clk`` mean arrival, top's own registers   533.6                           369.7
-``clk`` arrival of those, range             504.6 to 550.8                  352.3 to 385.3
-partition ``clk`` pins                      317.6 to 325.3                  238.0 to 244.7
-``ring_clk`` mean arrival                   443.5                           326.0
-``clk`` clock-tree-path arcs, min           305.7, 337.8    257.1, 281.6    344.0, 366.9
-``clk`` clock-tree-path arcs, max           318.8, 352.8    268.9, 295.7    242.6, 264.8
-``ring_clk`` clock-tree-path arcs, min      355.4, 391.4    297.0, 324.5    265.9, 288.3
-``ring_clk`` clock-tree-path arcs, max      444.9, 493.0    369.8, 405.3    330.2, 358.5
-worst PHY input slack                       +4.4 setup                      +4.6 hold
+``clk`` mean arrival, top's own registers   530.2                           366.9
+``clk`` arrival of those, range             500.2 to 551.2                  348.2 to 385.4
+partition ``clk`` pins                      314.4 to 322.6                  235.0 to 242.4
+``ring_clk`` mean arrival                   442.0                           324.4
+``clk`` clock-tree-path arcs, min           302.6, 334.1    254.0, 277.8    340.0, 362.2
+``clk`` clock-tree-path arcs, max           316.1, 349.9    266.4, 292.8    240.3, 262.2
+``ring_clk`` clock-tree-path arcs, min      355.9, 391.8    297.4, 324.8    266.2, 288.5
+``ring_clk`` clock-tree-path arcs, max      443.2, 491.2    368.2, 403.4    328.5, 356.6
+worst PHY input slack                       +21.3 setup                     +4.3 hold
 ==========================================  ==============  ==============  ==============
 
 ================================  ============================  =============
 IR drop at 249 mW                 Measured                      Share
 ================================  ============================  =============
-every rail                        VDD 1.352% in ``u_chan3``,
-                                  VSS 1.339%                    1.6%
-partition supply pins             1.352%                        1.1%
+every rail                        VDD 1.353% in ``u_chan3``,
+                                  VSS 1.340%                    1.6%
+partition supply pins             1.353%                        1.1%
 ================================  ============================  =============
 
 Arcs are given as rise, fall. The mean arrivals, their ranges and the
@@ -404,17 +408,11 @@ Read the top's arcs with care, and balance against the mean arrivals above.
 Open items
 ----------
 
-The following stand in ``signoff/pending`` with their figures and causes.
+The following stands in ``signoff/pending`` with its figure and cause.
 
-* Flat timing across both levels: setup -12.3 ps at SS on PHY inputs into
-  the partitions' early port registers (top run 10 on partition run 15).
-  Flat timing asks 700 ps outside the partition's PHY inputs, which
-  partition run 14 did not close. A trial that swapped 145 buffers on those
-  paths to SLVT met flat setup. The next release is planned to carry it,
-  which changes the partition's netlist, Liberty and VT layers but, as in
-  the trial, no cell position and no wire.
-* The top's clock-buffer IR share at the partitions' supply pins, 1.352%
-  against 1.1% (top run 10); the sum over both levels passes at 1.458%.
+* The top's clock-buffer IR share at the partitions' supply pins, 1.353%
+  against 1.1% (top run 11); the sum over both levels passes at 1.459%.
 
-Each sign-off mode holds ``test_mode``, ``scan_en`` and ``mbist_mode``
-constant, so a change of one of them is not timed at either level yet.
+``test_mode`` is held constant in every sign-off mode, so a change of it is
+not timed at either level. ``mbist_mode`` is timed in ``func`` and
+``scan_en`` in ``shift``, the modes in which they change.

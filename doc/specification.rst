@@ -587,10 +587,15 @@ ones, which set hold, had 48 ps of setup to spare at SS. Partition run 14 was
 built to 700 ps and -16 ps and did not close. Its ECO repaired setup before
 routing, but the legalizer moved cells in the crowded PHY strip by up to
 8 um, and once routed the PHY inputs missed setup by up to 40.8 ps again
-(``runs/closure.rst``). The partition therefore stays
-at 680 ps and -12 ps, and flat timing misses setup by 12.3 ps at SS until the
-strip leaves room for the padding near the port registers. The top adds no
-hold buffers to the PHY ports.
+(``runs/closure.rst``). Placement, the clock tree, the ECO's rounds and the
+partition's sign-off therefore work to 680 ps and -12 ps, and the ECO ends by
+timing the PHY inputs at 700 ps and -16 ps and swapping the RVT and LVT
+buffers of each path short of setup to SLVT. An SLVT ``BUFx2`` takes about
+2.1 times its FF delay at SS against 2.4 to 2.5 times for RVT, so the swap
+gives back setup at SS that the hold padding cost, and it moves no cell and
+no wire. A swap that takes an endpoint's hold under 3 ps at -16 ps is
+undone. Flat timing checks the result. The top adds no hold buffers to the
+PHY ports.
 
 PHY outputs keep 680 ps for setup and -12 ps for hold. Flat timing reads
 about 24 ps more than the partition's own check on them in both setup and
@@ -639,8 +644,8 @@ Size
 ----
 
 The estimates below were made before synthesis. The measured column gives
-release 1.0, whose layouts are those of partition run 15 and top run 10
-(run record "Release 1.0"). The first synthesis and placement, at a
+release 1.1, partition run 16 and top run 11 (run record "Release 1.1").
+The first synthesis and placement, at a
 partition outline of 158.0 x 63.2 um, are in the run record "Placement of
 both levels at 24 slices".
 
@@ -650,7 +655,7 @@ Level                      Estimate      Ceiling       Measured
 partition, 24 slices       23,000        46,000        24,615 after synthesis,
                                                        29,173 routed
 top's own logic            10,000        20,000        20,625 after synthesis, port
-                                                       buffers included, 22,956
+                                                       buffers included, 22,969
                                                        routed
 whole design               194,000       none          217,545 after synthesis, port
                                                        buffers and SRAMs included

@@ -55,6 +55,9 @@ b2af640    bmm_top   sign-off, run 10    +0.7      0         +4.6       0       
 b2af640    bmm_chan  VT swap, trial      -1.5      -1.5      +3.0       0         n/a      160.7 x 64.3 um, at 700 ps   ``closure.rst``
 2716e8a    bmm_chan  sign-off, release   +3.6      0         +0.2       0         0        160.7 x 64.3 um, 1.0         ``closure.rst``
 2716e8a    bmm_top   sign-off, release   +0.7      0         +4.6       0         0        1,366.0 x 79.7 um, 1.0       ``closure.rst``
+b806e1a    bmm_chan  ECO VT swap, test   +0.3      0         +3.0       0         n/a      160.7 x 64.3 um, at 700 ps   ``closure.rst``
+5417577    bmm_chan  sign-off, release   +6.3      0         +0.2       0         0        160.7 x 64.3 um, 1.1         ``closure.rst``
+5417577    bmm_top   sign-off, release   +17.5     0         +4.3       0         0        1,366.0 x 79.7 um, 1.1       ``closure.rst``
 =========  ========  ==================  ========  ========  =========  ========  =======  ===========================  =========================
 
 ``reruns.rst`` records reruns of the views, streaming, fill and synthesis on
