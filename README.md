@@ -52,8 +52,8 @@ in `func`.
 | Core clock at SS, top | 941 ps, setup slack >= 0 | +17.5 ps (`u_chan7` into `gen_agent[7]`); PHY inputs +21.3 ps; outputs met | top sign-off, release 1.1, top run 11 |
 | Hold at FF | >= 0 | +0.2 ps (partition); +4.3 ps on `phy_rdata` at FF (top) | partition run 16; top run 11 |
 | Slew, capacitance | Liberty limits | met at both levels; clock slew 57.0 ps (partition) and 46.9 ps (top) at TT against 60 ps | partition run 16; top run 11 |
-| Map throughput | point_cycles x slices <= 18,432 | 768 x 24 = 18,432 | both benches, `+test=workload` |
-| Refresh-due to release | <= 7 cycles port to port | 6 | `bmm_top_tb`, every run with a refresh-due request |
+| Map throughput | point_cycles x slices <= 18,432 | 768 x 24 = 18,432 | both benches, `+test=workload`, sign-off `bench`, release 1.1 |
+| Refresh-due to release | <= 7 cycles port to port | 6 | `bmm_top_tb`, every run with a refresh-due request, sign-off `bench`, release 1.1 |
 | Partition cells | estimate 23,000, ceiling 46,000 | 24,615 after synthesis | sign-off, partition run 16 |
 | Top's own cells | estimate 10,000, ceiling 20,000 | 20,625 after synthesis, port buffers included (sign-off's size check allows 1.5 times the ceiling) | top sign-off, run 11 |
 | Partition outline | 1:2.5, 53% utilization | die 160.704 x 64.260 um (10,327 um2), core 159.624 x 63.180 um (10,085 um2); 52.62% by the stated basis | `scripts/check_utilization.tcl`, partition run 16 |
