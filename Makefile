@@ -37,11 +37,13 @@ include mk/views.mk
 include mk/signoff.mk
 
 # A stage reruns when the hash of its inputs changes, not their dates: the stamp
-# under build/LEVEL/stamps is rewritten only when the hash differs.
+# under build/LEVEL/stamps is rewritten only when the hash differs. Steps of
+# make signoff that run side by side look at the same stamps, so each writes
+# its hash to a file of its own.
 define stamp_recipe
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@: inputs changed"; fi
 endef
 
 # one tool run with its log and run time

@@ -88,50 +88,104 @@ own-checks-bad-inputs: build/bmm_chan/place_global.odb build/bmm_chan/route.odb 
 	  ,round 1 was discarded and the result of round 0 misses setup,$(BAD_INPUT_DIR)/eco_judgement.log)
 	@echo "BAD INPUTS PASS: every own check failed on its bad input"
 
-# everything that sign-off needs, in order
-# A failed build step leaves the steps after it unrun. A failed check whose
-# target name stands as a key in signoff/pending counts as open, and a passing
-# check that still has a row there fails, as in CI.
-SIGNOFF_BUILD_STEPS := bmm_chan-final bmm_chan-views bmm_top-final bmm_top-views
+# the flow's IR analysis of both final databases, which the clock-buffer
+# checks and the bad inputs read
+.PHONY: ir-final
+ir-final: build/bmm_top/final.odb build/bmm_chan/final.odb
+	$(MAKE) --no-print-directory build/bmm_chan/ir/final/VDD.voltage.csv build/bmm_top/ir/final/VDD.voltage.csv IR_STAGE=final
+
+# Everything that sign-off needs, each step after the steps that it reads.
+# Independent steps run side by side, SIGNOFF_JOBS at a time, each as a make
+# of its own with one job, so that no two steps build the same file. A failed
+# build step leaves the steps after it unrun. A failed check whose step name
+# stands as a key in signoff/pending counts as open, and a passing check that
+# still has a row there fails, as in CI.
+SIGNOFF_JOBS ?= 3
+SIGNOFF_BUILD_STEPS := bmm_chan-final bmm_chan-views bmm_top-final bmm_top-views ir-final
 GATESIM_STEPS := gatesim-bmm_chan gatesim-bmm_top
 CLOCK_IR_STEPS := clock-ir-bmm_chan clock-ir-bmm_top clock-ir-sum
 SIGNOFF_CHECK_STEPS := signoff-bmm_chan signoff-bmm_top flat-timing utilization-bmm_chan \
   vt-share-bmm_chan vt-share-bmm_top port-skew-bmm_chan $(GATESIM_STEPS) $(CLOCK_IR_STEPS) own-checks-bad-inputs
+SIGNOFF_STEPS := $(SIGNOFF_BUILD_STEPS) $(SIGNOFF_CHECK_STEPS)
 SIGNOFF_SUMMARY := $(CHECK_DIR)/summary.txt
 SIGNOFF_PENDING := signoff/pending
+STEP_DIR := $(CHECK_DIR)/steps
+
+# the steps that each step follows
+AFTER_bmm_chan-views := bmm_chan-final
+AFTER_bmm_top-final := bmm_chan-views
+AFTER_bmm_top-views := bmm_top-final
+AFTER_ir-final := bmm_top-final
+AFTER_signoff-bmm_chan := bmm_chan-views
+AFTER_utilization-bmm_chan := bmm_chan-final
+AFTER_vt-share-bmm_chan := bmm_chan-final
+AFTER_port-skew-bmm_chan := bmm_chan-final
+AFTER_gatesim-bmm_chan := bmm_chan-final
+AFTER_clock-ir-bmm_chan := signoff-bmm_chan ir-final
+AFTER_flat-timing := bmm_top-views
+
+# The top's sign-off reads the partition's own sign-off run, for the
+# partition's power and the GDS that it judged, and each run empties its
+# folder first.
+AFTER_signoff-bmm_top := bmm_top-views signoff-bmm_chan
+AFTER_vt-share-bmm_top := bmm_top-final
+AFTER_gatesim-bmm_top := bmm_top-final
+AFTER_clock-ir-bmm_top := signoff-bmm_top ir-final
+AFTER_clock-ir-sum := clock-ir-bmm_top clock-ir-bmm_chan
+
+# The bad inputs rerun the port skew, utilization and SLVT checks, whose
+# sessions write the same reports, so they come after those checks.
+AFTER_own-checks-bad-inputs := bmm_top-views ir-final utilization-bmm_chan vt-share-bmm_chan vt-share-bmm_top \
+  port-skew-bmm_chan gatesim-bmm_chan
+
+# one step and its line in the summary
+# $(1) step
+define signoff_step_rule
+$(STEP_DIR)/$(1).result: $(foreach step,$(AFTER_$(1)),$(STEP_DIR)/$(step).result)
+	@mkdir -p $(STEP_DIR)
+	@for before in $(AFTER_$(1)); do \
+	  case " $(SIGNOFF_BUILD_STEPS) " in *" $$$$before "*) \
+	    if ! grep -q -E '^\S+\s+PASS\s' $(STEP_DIR)/$$$$before.result; then \
+	      printf '%-20s %-8s\n' $(1) "NOT RUN" > $$@; \
+	      echo "signoff: $(1) not run, since $$$$before did not pass"; \
+	      exit 0; \
+	    fi;; \
+	  esac; \
+	done; \
+	echo "signoff: $(1) started"; \
+	start=$$$$(date +%s); \
+	$(MAKE) -j1 --no-print-directory $(1) > $(CHECK_DIR)/$(1).make.log 2>&1; \
+	status=$$$$?; \
+	seconds=$$$$(( $$$$(date +%s) - start )); \
+	verdict=$$$$(grep -o -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(CHECK_DIR)/$(1).make.log | tail -n 1 | cut -d ' ' -f 2); \
+	if [ -n "$$$$verdict" ]; then \
+	  result=$$$$verdict; \
+	  if [ $$$$result != PASS ] && [ $$$$result != OPEN ]; then result=FAIL; fi; \
+	elif grep -q "^$(1)\s" $(SIGNOFF_PENDING); then \
+	  result=OPEN; \
+	  if [ $$$$status = 0 ]; then result=FAIL; echo "signoff: $(1) passes, so its row in $(SIGNOFF_PENDING) must go"; fi; \
+	elif [ $$$$status = 0 ]; then \
+	  result=PASS; \
+	else \
+	  result=FAIL; \
+	fi; \
+	line=$$$$(grep -E '(PASS|FAIL|OPEN)' $(CHECK_DIR)/$(1).make.log | grep -v -E '^make|^signoff: ' | tail -n 1); \
+	printf '%-20s %-8s %6d s  %s\n' $(1) $$$$result $$$$seconds "$$$$line" > $$@; \
+	echo "signoff: $(1) $$$$result after $$$$seconds s"
+endef
+$(foreach step,$(SIGNOFF_STEPS),$(eval $(call signoff_step_rule,$(step))))
 
 .PHONY: signoff
 signoff:
-	@mkdir -p $(CHECK_DIR)
-	@: > $(SIGNOFF_SUMMARY)
-	@built=1; \
-	for step in $(SIGNOFF_BUILD_STEPS) $(SIGNOFF_CHECK_STEPS); do \
-	  if [ $$built = 0 ]; then \
-	    printf '%-20s %-8s\n' $$step "NOT RUN" >> $(SIGNOFF_SUMMARY); \
-	    continue; \
-	  fi; \
-	  echo "signoff: $$step started"; \
-	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$step 2>&1 | tee $(CHECK_DIR)/$$step.make.log; \
-	  status=$$?; \
-	  seconds=$$(( $$(date +%s) - start )); \
-	  verdict=$$(grep -o -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(CHECK_DIR)/$$step.make.log | tail -n 1 | cut -d ' ' -f 2); \
-	  if [ -n "$$verdict" ]; then \
-	    result=$$verdict; \
-	    if [ $$result != PASS ] && [ $$result != OPEN ]; then result=FAIL; fi; \
-	  elif grep -q "^$$step\s" $(SIGNOFF_PENDING); then \
-	    result=OPEN; \
-	    if [ $$status = 0 ]; then result=FAIL; echo "signoff: $$step passes, so its row in $(SIGNOFF_PENDING) must go"; fi; \
-	  elif [ $$status = 0 ]; then \
-	    result=PASS; \
-	  else \
-	    result=FAIL; \
-	  fi; \
-	  case " $(SIGNOFF_BUILD_STEPS) " in *" $$step "*) if [ $$result != PASS ]; then built=0; fi;; esac; \
-	  line=$$(grep -E '(PASS|FAIL|OPEN)' $(CHECK_DIR)/$$step.make.log | grep -v -E '^make|^signoff: ' | tail -n 1); \
-	  printf '%-20s %-8s %6d s  %s\n' $$step $$result $$seconds "$$line" >> $(SIGNOFF_SUMMARY); \
-	  echo "signoff: $$step $$result after $$seconds s"; \
-	done
+	@rm -rf $(STEP_DIR)
+	@mkdir -p $(STEP_DIR)
+	@echo "signoff: $(words $(SIGNOFF_STEPS)) steps, $(SIGNOFF_JOBS) at a time, $(THREADS) threads each"
+	@start=$$(date +%s); \
+	$(MAKE) -j$(SIGNOFF_JOBS) --no-print-directory $(foreach step,$(SIGNOFF_STEPS),$(STEP_DIR)/$(step).result); \
+	status=$$?; \
+	echo "signoff: steps ended after $$(( $$(date +%s) - start )) s with status $$status"; \
+	exit $$status
+	@cat $(foreach step,$(SIGNOFF_STEPS),$(STEP_DIR)/$(step).result) > $(SIGNOFF_SUMMARY)
 	@echo "signoff: summary"
 	@cat $(SIGNOFF_SUMMARY)
 	@if ! grep -q -v -E '^\S+\s+PASS\s' $(SIGNOFF_SUMMARY); then \
