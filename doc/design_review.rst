@@ -444,7 +444,8 @@ Where the covering run has not been made, the last column says open.
        28.9 ps at SS against the budget's 26 ps, and the partition's 680 ps
        were not raised.
      - top run 9: the top's sign-off meets setup and hold on every PHY
-       port, flat timing misses setup by 12.3 ps at SS (open)
+       port, flat timing misses setup by 12.3 ps at SS; release 1.1: flat
+       setup +4.7 ps at SS with the ECO's VT swap (C19)
    * - C10
      - Moving the trunk's guides to M6 does not keep its wires there. The
        top's M2-to-M7 stacks land a 0.544 x 0.054 um M6 pad at every rail
@@ -484,7 +485,11 @@ Where the covering run has not been made, the last column says open.
        its views. The top's tree aims its flops at that figure and stops
        when it is missing.
      - open (top tree on run 12's views, top sign-off PHY output setup,
-       flat timing)
+       flat timing). In release 1.1 the top's tree read 202.9 ps at SS from
+       partition run 16's view against a routed mean of 210.7 ps, 7.8 ps
+       early, and 144.0 ps against 139.8 ps at FF, 4.2 ps late. Flat
+       timing met setup by 4.7 ps and hold by 0.7 ps with those offsets,
+       and the fix moves both, so it waits for a run of both levels.
    * - C12
      - A raised leaf's gain is measured before the move on the upper net's
        old load, and each raise adds a leaf input and its wire to that
@@ -499,7 +504,9 @@ Where the covering run has not been made, the last column says open.
      - Time the tree again after each pass with the typical view loaded,
        and undo a raise that takes a clock pin past a bound below 60 ps at
        TT, such as run 11's 57.3 ps.
-     - open (tree stage of the next partition run, sign-off clock slew)
+     - open (tree stage of the next partition run, sign-off clock slew).
+       Partition run 16 raised 7 leaves, and its clock slew at TT was
+       57.0 ps in sign-off.
    * - C13
      - The leaf moves come in steps of 9.4 ps at FF (one ``BUFx2``) against
        a window of 6 ps either side of the mean, and a move is taken only
@@ -513,7 +520,9 @@ Where the covering run has not been made, the last column says open.
      - Give the last pass a finer step (the leaf buffer resized by one
        size), and stop the tree stage when the estimate ends outside 6 ps.
      - open (tree stage and ``check_port_skew.tcl`` at FF on the next
-       partition run)
+       partition run). Partition run 16's estimate ended at -6.1 to
+       +4.7 ps after four passes, again outside 6 ps, and its routed port
+       registers lay within 9.0 ps of the mean at FF.
    * - C14
      - The ECO's rounds aim at the level's hold margin plus 3 ps, but the
        last round writes its database whether the target is met or not.
