@@ -358,10 +358,12 @@ if {[info exists swap_sdc] && ![info exists env(ECO_SWAPPED)]} {
     # the first swap.
     set work {}
     foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 5000 -endpoint_path_count 1 -slack_max $setup_margin] {
+      # A path to an output port ends at the port, which is no cell's pin.
       set buffers {}
       foreach point [lreverse [get_property $path_end points]] {
         set pin [get_property $point pin]
-        if {[catch {get_property $pin direction} direction] || $direction ne "output"} {
+        if {[string first / [get_full_name $pin]] < 0 ||
+            [catch {get_property $pin direction} direction] || $direction ne "output"} {
           continue
         }
         set inst [get_cells -of_objects $pin]
@@ -377,7 +379,11 @@ if {[info exists swap_sdc] && ![info exists env(ECO_SWAPPED)]} {
     set gained 0
     foreach item $work {
       lassign $item endpoint_name buffers
-      set endpoint [get_pins $endpoint_name]
+      # find the endpoint, a pin or an output port
+      set endpoint [get_pins -quiet $endpoint_name]
+      if {$endpoint eq ""} {
+        set endpoint [get_ports $endpoint_name]
+      }
       foreach buffer $buffers {
         lassign $buffer name pin_name twin
         if {[dict exists $tried $name] || [get_property $endpoint slack_max] >= $setup_margin} {
