@@ -506,7 +506,10 @@ Where the covering run has not been made, the last column says open.
        TT, such as run 11's 57.3 ps.
      - open (tree stage of the next partition run, sign-off clock slew).
        Partition run 16 raised 7 leaves, and its clock slew at TT was
-       57.0 ps in sign-off.
+       57.0 ps in sign-off. A trial on run 16's placement (``8b13249``,
+       off main) times the tree at TT in a session of its own and stops
+       above 52 ps (48.3 ps), but undoes no raise. Its ECO stopped on
+       DRT-1231 (``runs/closure.rst``).
    * - C13
      - The leaf moves come in steps of 9.4 ps at FF (one ``BUFx2``) against
        a window of 6 ps either side of the mean, and a move is taken only
@@ -522,7 +525,10 @@ Where the covering run has not been made, the last column says open.
      - open (tree stage and ``check_port_skew.tcl`` at FF on the next
        partition run). Partition run 16's estimate ended at -6.1 to
        +4.7 ps after four passes, again outside 6 ps, and its routed port
-       registers lay within 9.0 ps of the mean at FF.
+       registers lay within 9.0 ps of the mean at FF. The trial of C12
+       resizes a leaf buffer one size down or up and stops outside 6 ps:
+       -5.9 to +4.7 ps with one leaf resized. It stays off main until a
+       run gets past the ECO with it.
    * - C14
      - The ECO's rounds aim at the level's hold margin plus 3 ps, but the
        last round writes its database whether the target is met or not.

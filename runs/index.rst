@@ -58,6 +58,9 @@ b2af640    bmm_chan  VT swap, trial      -1.5      -1.5      +3.0       0       
 b806e1a    bmm_chan  ECO VT swap, test   +0.3      0         +3.0       0         n/a      160.7 x 64.3 um, at 700 ps   ``closure.rst``
 5417577    bmm_chan  sign-off, release   +6.3      0         +0.2       0         0        160.7 x 64.3 um, 1.1         ``closure.rst``
 5417577    bmm_top   sign-off, release   +17.5     0         +4.3       0         0        1,366.0 x 79.7 um, 1.1       ``closure.rst``
+8b13249    bmm_chan  clock tree, trial   -9.8      -41.3     -4.1       n/a       n/a      160.7 x 64.3 um, trial       ``closure.rst``
+8b13249    bmm_chan  global route        -126.3    -8,087    -11.0      0         n/a      160.7 x 64.3 um, trial       ``closure.rst``
+f6451d8    bmm_chan  ECO stage, stopped  -114.4    -6,332    -4.3       0         n/a      160.7 x 64.3 um, DRT-1231    ``closure.rst``
 =========  ========  ==================  ========  ========  =========  ========  =======  ===========================  =========================
 
 ``reruns.rst`` records reruns of the views, streaming, fill and synthesis on
