@@ -61,8 +61,11 @@ b806e1a    bmm_chan  ECO VT swap, test   +0.3      0         +3.0       0       
 8b13249    bmm_chan  clock tree, trial   -9.8      -41.3     -4.1       n/a       n/a      160.7 x 64.3 um, trial       ``closure.rst``
 8b13249    bmm_chan  global route        -126.3    -8,087    -11.0      0         n/a      160.7 x 64.3 um, trial       ``closure.rst``
 f6451d8    bmm_chan  ECO stage, stopped  -114.4    -6,332    -4.3       0         n/a      160.7 x 64.3 um, DRT-1231    ``closure.rst``
+bf02fcb    bmm_chan  sign-off, rerun     +6.3      0         +0.2       0         0        160.7 x 64.3 um, as 1.1      ``reruns.rst``
+bf02fcb    bmm_top   sign-off, rerun     +17.5     0         +4.3       0         0        1,366.0 x 79.7 um, as 1.1    ``reruns.rst``
 =========  ========  ==================  ========  ========  =========  ========  =======  ===========================  =========================
 
 ``reruns.rst`` records reruns of the views, streaming, fill and synthesis on
 the databases of partition run 7 and top run 3, and a run of the own
-checks on bad inputs. It is not a flow run and has no row.
+checks on bad inputs, which have no row, and the rerun of release 1.1 with
+the steps of ``make signoff`` side by side.

@@ -135,3 +135,54 @@ port-skew check fails on run 7's ``final.odb`` too (12.1 ps against 10 ps),
 so the target also requires the bad input to read more skew than it. The
 good runs of the other checks were not repeated here. Their last results are
 those of ``third_pass.rst`` and ``second_pass.rst``.
+
+make signoff with its steps side by side
+----------------------------------------
+
+``make signoff`` ran its 17 steps one after another, 5 hours 10 minutes for
+release 1.1. Since ``cd0c4b9`` each step is a make of its own with one job,
+started once the steps whose files it reads have ended, three at a time
+(``SIGNOFF_JOBS``). The partition's checks then run beside the top's build,
+and the top's checks beside each other. The flow's IR analysis of both final
+databases became a step of its own (``ir-final``), because the clock-buffer
+IR checks and the bad inputs all read its tables. Steps that run together
+look at the same stage stamps, so each now writes its hash to a file of its
+own before comparing.
+
+The first version of the step list was run on a copy of release 1.1's build,
+where every build step was already current. It let the top's sign-off start
+while the partition's was still running. Each ``signoff run`` empties its
+folder first, and the top's reads the partition's, so the top came out with
+no partition power::
+
+    fail bmm_chan: no run of its own has judged this GDS; see 'signoff help levels'
+    fail power_mw: 13.966, recorded as 249.39 (within 4.99)
+
+and the top's clock-buffer IR share read 0.416% and passed, which the
+summary counts as FAIL while its row stands in ``signoff/pending``. The top's
+sign-off now follows the partition's. Run again in that order on the same
+copy, the top's sign-off passed with 249.39 mW and the share read 1.353%
+again.
+
+``make signoff THREADS=8`` then ran once at ``bf02fcb`` from a clean clone
+with an empty ``build/`` and a checkout with the lock beside it. For most
+of its first three hours it shared the machine with an 8-thread trial of the
+partition's tree stage and ECO (``closure.rst``), with the top-chain run
+above, and with one CI run.
+
+==========================  ==================  ==================
+Figure                      Release 1.1         Rerun, ``bf02fcb``
+==========================  ==================  ==================
+wall time                   5 h 10 min          4 h 7 min
+partition build to views    4,915 s             5,178 s
+top build to views          7,237 s             7,863 s
+top sign-off                1,805 s             1,759 s
+summary                     OPEN                OPEN
+==========================  ==================  ==================
+
+Every figure of the summary, of both sign-off reports and of flat timing
+equals release 1.1's: setup +6.3 ps and hold +0.2 ps at the partition,
++17.5 ps and +4.3 ps at the top, 29.43 mW and 249.39 mW, flat +4.7 ps at SS
+and +0.7 ps at FF, the top's share 1.353% and the sum 1.459%. The partition's
+and the top's GDS, LEF, netlist, SS and FF Liberty, the top's SS SPEF and
+both ECO reports hash as release 1.1's.

@@ -21,6 +21,13 @@ top's own clock-buffer IR share reads 1.353% at the partitions' supply pins
 against 1.1%, while the sum over both levels passes at 1.459%. It stands in
 `signoff/pending` with its figure and cause.
 
+A second clean `make signoff` at `bf02fcb`, with its steps side by side,
+gave the figures of release 1.1 in its summary, both sign-off reports and
+flat timing, and the same GDS, LEF, netlist and SS and FF Liberty of both
+levels, bit for bit (`runs/reruns.rst`). Main has changed the flow since then
+only in a fix to the ECO's VT swap for paths that end at an output port
+(`9703349`), which release 1.1 never met.
+
 Release 1.1 differs from release 1.0 (`2716e8a`) in the partition's ECO,
 which now ends by swapping 146 buffers on the PHY input paths from RVT to
 SLVT, timed with the PHY inputs at the 700 ps and -16 ps that flat timing
@@ -101,7 +108,9 @@ unconnected supply), `signoff run --early` on both levels, and
 `build/`, which should be a link to a scratch folder. `make views` writes the
 hand-off views, `make gatesim` and the own checks of `mk/signoff.mk` judge the
 final netlists, `make own-checks-bad-inputs` shows each own check failing on a
-broken copy of the final databases, and `make signoff` does all of it. A stage
+broken copy of the final databases, and `make signoff` does all of it. Its
+steps run side by side, `SIGNOFF_JOBS` (default 3) at a time, each after the
+steps whose files it reads, with `build/checks/summary.txt` in a fixed order. A stage
 reruns when the content of its inputs changes. Views, GDS and pictures are
 written without dates and in a fixed order, so a rerun on an equal database
 gives equal files (`runs/reruns.rst`). Placement and routing repeat exactly only at one thread
@@ -155,15 +164,24 @@ holding sign-off's partition power in mW, to match sign-off's figures.
   two `gen_agent[4]` flops in the second round, which the round did not
   move. Why those pins lost their access points is not known. The round was
   discarded and the ECO kept the first round's database. Top run 11's three
-  rounds routed without a stop.
+  rounds routed without a stop. A trial of the partition with one leaf
+  buffer resized stopped the same way in its first round, on the D pin of
+  `generators[13].u_generator.history[11]` (`runs/closure.rst`, "Finer
+  leaf step and a TT slew stop").
+- The partition's tree stage still ends with no stop when its estimate
+  leaves port registers outside 6 ps (-6.1 ps in run 16), and still has no
+  check of clock-pin slew at TT (design review C12 and C13). The fix was
+  tried and stays off main, because the trial's ECO stopped on DRT-1231.
 - The ECO pads hold misses that the resizer leaves with SLVT `BUFx2`
   cells. The 23 ps of setup that a pad needs is read from the Liberty delay
   at one load, not derived in the script.
 - An ECO round that follows another in the same OpenROAD session stopped
   with a segmentation fault in `repair_timing` on partition runs 10 and 11,
   so each round runs in a session of its own.
-- `make signoff` takes about five hours with 8 threads (release 1.1: 5 hours
-  10 minutes), because its steps run one after another.
+- `make signoff` still takes about four hours with 8 threads (4 hours
+  7 minutes at `bf02fcb`, on a machine shared with other runs for most of
+  its first three hours), because the partition, the top and the top's
+  sign-off must follow one another.
 - The top's IR maps show each partition as one point, because sign-off's
   top voltages hold one node for each partition instance.
 
