@@ -133,8 +133,8 @@ AFTER_gatesim-bmm_top := bmm_top-final
 AFTER_clock-ir-bmm_top := signoff-bmm_top ir-final
 AFTER_clock-ir-sum := clock-ir-bmm_top clock-ir-bmm_chan
 
-# The bad inputs rerun the port skew, utilization and SLVT checks, whose
-# sessions write the same reports, so they come after those checks.
+# The bad inputs rerun the port-skew check, whose sessions write the same
+# reports, and the utilization and SLVT checks, so they come after them.
 AFTER_own-checks-bad-inputs := bmm_top-views ir-final utilization-bmm_chan vt-share-bmm_chan vt-share-bmm_top \
   port-skew-bmm_chan gatesim-bmm_chan
 
