@@ -380,9 +380,10 @@ if {[info exists swap_sdc] && ![info exists env(ECO_SWAPPED)]} {
     foreach item $work {
       lassign $item endpoint_name buffers
       # find the endpoint, a pin or an output port
-      set endpoint [get_pins -quiet $endpoint_name]
-      if {$endpoint eq ""} {
+      if {[string first / $endpoint_name] < 0} {
         set endpoint [get_ports $endpoint_name]
+      } else {
+        set endpoint [get_pins $endpoint_name]
       }
       foreach buffer $buffers {
         lassign $buffer name pin_name twin
