@@ -251,6 +251,7 @@ module bmm_chan
     .clk              (clk),
     .rst_n            (core_rst_n),
     .sweep_active     (sweep_active),
+    .mbist_active     (mbist_active),
     .sweep_offer      (offer_grant),
     .sweep_timing     (offer_timing),
     .sweep_vref       (offer_vref),

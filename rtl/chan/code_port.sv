@@ -6,6 +6,7 @@ module code_port
   input  logic       clk,
   input  logic       rst_n,
   input  logic       sweep_active,
+  input  logic       mbist_active,
   input  logic       sweep_offer,
   input  logic [5:0] sweep_timing,
   input  logic [2:0] sweep_vref,
@@ -27,9 +28,10 @@ module code_port
   logic mission_take;
 
   // Mission codes wait while a sweep is active, so the two kinds never meet in
-  // one cycle. The code registers load only while nothing is offered, which
-  // keeps phy_code_ready to the valid and acceptance flops alone.
-  assign mission_ready = rst_n && !phy_code_valid && !sweep_active;
+  // one cycle, and none is taken in BIST, whose first cycle still sees the
+  // edge finder's last code. The code registers load only while nothing is
+  // offered, which keeps phy_code_ready to the valid and acceptance flops alone.
+  assign mission_ready = rst_n && !phy_code_valid && !sweep_active && !mbist_active;
   assign mission_take = mission_valid && mission_ready;
   assign sweep_pending = phy_code_valid && !phy_code_mission;
 

@@ -384,7 +384,8 @@ module edge_finder
   assign mission_in_valid = record_valid & code_needed & edge_in_ready;
 
   edge_skid_buffer #(
-    .WIDTH (32)
+    .WIDTH        (32),
+    .OUTPUT_OFFER (1'b1)
   ) edge_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -398,8 +399,10 @@ module edge_finder
     .pending   (edge_pending)
   );
 
+  // The mission buffer feeds the code port, so its output is not yet an offer.
   edge_skid_buffer #(
-    .WIDTH (16)
+    .WIDTH        (16),
+    .OUTPUT_OFFER (1'b0)
   ) mission_buffer (
     .clk       (clk),
     .rst_n     (rst_n),

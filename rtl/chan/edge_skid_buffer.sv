@@ -1,7 +1,8 @@
 // Edge finder output skid buffer
 
 module edge_skid_buffer #(
-  parameter int WIDTH = 32
+  parameter int WIDTH = 32,
+  parameter bit OUTPUT_OFFER = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -22,15 +23,18 @@ module edge_skid_buffer #(
   assign in_ready = ~skid_valid;
   assign pending = out_valid | skid_valid;
 
-  // Only the output register holds an offer, so discard drops the skid entry and lets the offer complete.
+  // Discard loads nothing and drops the skid entry. An output register that
+  // is the port's offer is kept until taken, because an offered transfer
+  // completes. One that only feeds later logic is dropped as well.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
-    end else if (out_ready | ~out_valid) begin
-      out_valid <= (skid_valid & ~discard) | (in_valid & in_ready);
-      skid_valid <= 1'b0;
     end else if (discard) begin
+      out_valid <= OUTPUT_OFFER & out_valid & ~out_ready;
+      skid_valid <= 1'b0;
+    end else if (out_ready | ~out_valid) begin
+      out_valid <= skid_valid | (in_valid & in_ready);
       skid_valid <= 1'b0;
     end else if (in_valid & in_ready) begin
       skid_valid <= 1'b1;

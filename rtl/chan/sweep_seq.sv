@@ -121,7 +121,9 @@ module sweep_seq
   logic                   collect;
 
   // start and finish a sweep
-  assign sweep_begin = !active && !edge_wait && !edge_busy && sweep_enable && replay_done && !mbist_active;
+  // A code left on the port by the edge finder or before BIST must be taken
+  // first, or the slice's first code would wait behind it while phy_own is high.
+  assign sweep_begin = !active && !edge_wait && !edge_busy && !code_busy && sweep_enable && replay_done && !mbist_active;
   assign sweep_finish = active && !mbist_active && ((write_strobe && write_last) || (settled && window_empty));
 
   // The settings follow the registers while no sweep or edge finding holds

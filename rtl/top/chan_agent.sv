@@ -97,17 +97,20 @@ module chan_agent
   logic [15:0] point_cycles_q;
 
   // Release path: mc_ref_due register, sch_release register, then the
-  // partition. sch_owned comes back through owned_q and mc_busy, so mc_busy
-  // never falls before phy_own. Keep other logic off these registers.
+  // partition. sch_owned comes back through owned_q and mc_busy, which have no
+  // reset of their own: the partition clears sch_owned one cycle after this
+  // agent's reset, and a reset here would drop mc_busy before phy_own. Keep
+  // other logic off these registers.
+  always_ff @(posedge clk) begin
+    owned_q <= sch_owned;
+    mc_busy <= owned_q;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      owned_q <= 1'b0;
-      mc_busy <= 1'b0;
       done_q <= 1'b0;
       want_q <= 1'b0;
     end else begin
-      owned_q <= sch_owned;
-      mc_busy <= owned_q;
       done_q <= sch_done;
       want_q <= sch_want;
     end
