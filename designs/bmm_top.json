@@ -61,7 +61,8 @@
       "+test=reset_ring",
       "+test=mbist",
       "+test=mbist_fault +sram_fault=u_chan5.u_map.store.dq_low",
-      "+test=ring"
+      "+test=ring",
+      "+test=code_hold"
     ]
   },
   "spec": "doc/specification.rst",

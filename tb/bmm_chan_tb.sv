@@ -103,6 +103,8 @@ module bmm_chan_tb;
   logic                   check_complement;
   logic [PADS-1:0]        expected_complement;
   logic [31:0]            edge_ready_pattern;
+  logic [PADS-1:0]        held_pads;
+  int                     hold_cycles;
 
   bmm_chan dut (
     .clk              (clk),
@@ -160,6 +162,8 @@ module bmm_chan_tb;
     .loop_latency        (phy_latency),
     .dwell               (phy_dwell),
     .ready_pattern       (code_ready_pattern),
+    .held_pads           (held_pads),
+    .hold_cycles         (hold_cycles),
     .check_complement    (check_complement),
     .expected_complement (expected_complement)
   );
@@ -211,6 +215,9 @@ module bmm_chan_tb;
   realtime own_fall_time;
   longint  done_cycle;
   int      done_count;
+  logic    start_code_valid;
+  logic    start_code_mission;
+  logic    own_rise_unjudged;
 
   // edge and mission traffic
   logic [31:0] records [$];
@@ -427,6 +434,22 @@ module bmm_chan_tb;
     if (phy_own && !own_previous) begin
       own_rise_cycle = cycle;
       own_rise_time = $realtime;
+      own_rise_unjudged = 1'b1;
+    end
+
+    // first code of a slice, two cycles after its start
+    if (cycle == start_cycle + 2) begin
+      start_code_valid = phy_code_valid;
+      start_code_mission = phy_code_mission;
+    end
+    if (!rst_n) begin
+      own_rise_unjudged = 1'b0;
+    end else if (own_rise_unjudged && cycle >= start_cycle + 2) begin
+      own_rise_unjudged = 1'b0;
+      if (!start_code_valid || start_code_mission) begin
+        $error("slice started at cycle %0d has no sweep code at the port two cycles later: phy_code_valid %0b, mission %0b",
+               start_cycle, start_code_valid, start_code_mission);
+      end
     end
     if (!phy_own && own_previous) begin
       own_fall_cycle = cycle;
@@ -471,6 +494,21 @@ module bmm_chan_tb;
     edge_previous_rst_n = rst_n;
     code_previous_valid = phy_code_valid;
     code_previous_ready = phy_code_ready;
+  end
+
+  // trained codes only between sweeps
+  logic trained_code_reported;
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n && phy_code_valid && phy_code_mission && (phy_own || sch_want)) begin
+      if (!trained_code_reported) begin
+        $error("trained code for pad %0d on the code port with phy_own %0b and sch_want %0b at cycle %0d", phy_code_pad,
+               phy_own, sch_want, cycle);
+      end
+      trained_code_reported = 1'b1;
+    end else begin
+      trained_code_reported = 1'b0;
+    end
   end
 
   // slice agent
@@ -1217,12 +1255,37 @@ module bmm_chan_tb;
     end
   endtask
 
+  // After BIST entry in cycle entered, offers already made complete and nothing more is offered. An offer may
+  // still begin up to three cycles later, behind the boundary register.
+  task automatic expect_offers_stopped(input longint entered, input string what);
+    int taken_records;
+    int taken_codes;
+    logic code_offered;
+    taken_records = records.size();
+    taken_codes = mission_codes.size();
+    code_offered = phy_code_valid && phy_code_mission;
+    wait_mbist_done(40000);
+    if (edge_offer_cycle > entered + 3 || mission_offer_cycle > entered + 3) begin
+      $error("%s: new offers after BIST entry at cycle %0d: record at %0d, trained code at %0d", what, entered,
+             edge_offer_cycle, mission_offer_cycle);
+    end
+    if (code_offered && mission_codes.size() == taken_codes) begin
+      $error("%s: trained code offered at BIST entry at cycle %0d never taken", what, entered);
+    end
+    if (edge_valid || phy_code_valid) begin
+      $error("%s: edge_valid %0b phy_code_valid %0b at mbist_done", what, edge_valid, phy_code_valid);
+    end
+    note($sformatf("%s: %0d records and %0d trained codes taken after BIST entry", what,
+                   records.size() - taken_records, mission_codes.size() - taken_codes));
+  endtask
+
   task automatic test_mbist();
     logic [7:0] control;
     logic [7:0] status;
     longint entered;
     int taken_records;
     int taken_codes;
+    int delay;
     note("BIST from idle");
     @(posedge drive_clk);
     mbist_mode = 1'b1;
@@ -1309,6 +1372,52 @@ module bmm_chan_tb;
     end
     records.delete();
     mission_codes.delete();
+
+    note("BIST entry the cycle after a trained code is offered, the PHY holding each 36 cycles");
+    phy_latency = 6'd2;
+    phy.open_all();
+    edge_ready_pattern = '1;
+    code_ready_pattern = '1;
+    held_pads = '1;
+    hold_cycles = 36;
+    control = CTRL_SWEEP | CTRL_EDGES | CTRL_TRAIN;
+    program_sweep(8, 3, 100, 107, control);
+    expect_reference(100, 107, 1'b1);
+    run_sweep(WIDE_WINDOW, control, 40 * expected_point_cycles * (sweep_last - sweep_first + 1));
+    for (int i = 0; i < 8000 && !(mission_codes.size() >= 9 && mission_offer_cycle == cycle - 1); i++) begin
+      @(posedge drive_clk);
+    end
+    if (!(mission_codes.size() >= 9 && mission_offer_cycle == cycle - 1)) begin
+      stop_with_failure($sformatf("no tenth trained code offered, %0d taken", mission_codes.size()));
+    end
+    mbist_mode = 1'b1;
+    entered = cycle;
+    note($sformatf("BIST entered with the trained code for pad %0d offered", phy_code_pad));
+    expect_offers_stopped(entered, "held trained code");
+    finish_mbist();
+    records.delete();
+    mission_codes.delete();
+
+    // entry at random moments of the edge finding, with random hold and edge port stalls
+    for (int round = 0; round < 3; round++) begin
+      hold_cycles = $urandom_range(40, 1);
+      edge_ready_pattern = $urandom() | 32'h1;
+      delay = $urandom_range(PADS * (hold_cycles + 1) + 200, 0);
+      note($sformatf("round %0d: trained codes held %0d cycles, edge ready pattern %08h, BIST %0d cycles after the sweep",
+                     round, hold_cycles, edge_ready_pattern, delay));
+      write_register(REG_CTRL, control);
+      expect_sweep(8, 100, 107, control);
+      run_sweep(WIDE_WINDOW, control, 40 * expected_point_cycles * (sweep_last - sweep_first + 1));
+      step(delay);
+      mbist_mode = 1'b1;
+      entered = cycle;
+      expect_offers_stopped(entered, $sformatf("round %0d", round));
+      finish_mbist();
+      records.delete();
+      mission_codes.delete();
+    end
+    held_pads = '0;
+    edge_ready_pattern = '1;
   endtask
 
   // mbist_fault: the SRAM that +sram_fault names reads one bit stuck at 1, which BIST must report
@@ -1550,6 +1659,9 @@ module bmm_chan_tb;
   task automatic test_backpressure();
     logic [7:0] control;
     longint previous_begin;
+    longint held_from;
+    longint taken;
+    logic sweep_seen;
     phy_latency = 6'd6;
     phy.set_corruption(8'hFF);
     set_area_eye(3, 5, 8, 24);
@@ -1604,6 +1716,72 @@ module bmm_chan_tb;
     wait_owned(1'b0, 4);
     step(20);
     sch_release = 1'b0;
+
+    note("rest of the second sweep with both ports ready");
+    code_ready_pattern = '1;
+    edge_ready_pattern = '1;
+    write_register(REG_CTRL, control & ~CTRL_SWEEP);
+    agent_enable = 1'b1;
+    wait_idle(4 * expected_point_cycles * (sweep_last - sweep_first + 1));
+    agent_enable = 1'b0;
+    if (last_point != sweep_last) begin
+      $error("sweep ended at point %0d, window ends at %0d", last_point, sweep_last);
+    end
+    check_edge_finding(40000, 1'b1);
+
+    // The last pad's trained code waits on the port with sweep_enable set, so the next sweep must wait for it.
+    note("trained code of pad 71 held 400 cycles with sweep_enable set");
+    phy_latency = 6'd2;
+    phy.open_all();
+    control = CTRL_SWEEP | CTRL_EDGES | CTRL_TRAIN;
+    program_sweep(8, 3, 100, 107, control);
+    expect_reference(100, 107, 1'b1);
+    held_pads = '0;
+    held_pads[PADS - 1] = 1'b1;
+    hold_cycles = 400;
+    agent_window = WIDE_WINDOW;
+    agent_enable = 1'b1;
+    for (int i = 0; i < 8000 && !(phy_code_valid && phy_code_mission && phy_code_pad == 7'(PADS - 1)); i++) begin
+      @(posedge drive_clk);
+    end
+    if (!(phy_code_valid && phy_code_mission && phy_code_pad == 7'(PADS - 1))) begin
+      stop_with_failure("no trained code for pad 71 within 8000 cycles");
+    end
+    held_from = cycle;
+    note("trained code for pad 71 offered");
+
+    // Stop the agent just before the PHY takes the code, so that no slice of the next sweep runs into the edge check.
+    sweep_seen = 1'b0;
+    while (mission_codes.size() < PADS && cycle < held_from + hold_cycles + 100) begin
+      @(posedge drive_clk);
+      if (cycle == held_from + hold_cycles - 10) begin
+        agent_enable = 1'b0;
+      end
+      if (!sweep_seen && (phy_own || sch_want || starts_pending != 0)) begin
+        sweep_seen = 1'b1;
+        $error("next sweep under way at cycle %0d while the trained code for pad 71 waits since cycle %0d: %s",
+               cycle, held_from, $sformatf("phy_own %0b, sch_want %0b, %0d starts pending", phy_own, sch_want,
+                                           starts_pending));
+      end
+    end
+    agent_enable = 1'b0;
+    if (mission_codes.size() < PADS) begin
+      stop_with_failure($sformatf("trained code for pad 71 not taken %0d cycles after its offer", hold_cycles + 100));
+    end
+    taken = last_mission_cycle;
+    if (taken < held_from + hold_cycles) begin
+      $error("trained code for pad 71 taken after %0d cycles, the PHY holds it %0d", taken - held_from, hold_cycles);
+    end
+    note($sformatf("trained code for pad 71 taken %0d cycles after its offer", taken - held_from));
+    held_pads = '0;
+    check_edge_finding(4000, 1'b0);
+
+    note("next sweep once the code is taken");
+    run_sweep(WIDE_WINDOW, control, 40 * expected_point_cycles * (sweep_last - sweep_first + 1));
+    if (sweep_begin_cycle <= taken) begin
+      $error("next sweep began at cycle %0d, the trained code for pad 71 was taken at cycle %0d", sweep_begin_cycle, taken);
+    end
+    check_edge_finding(40000, 1'b1);
   endtask
 
   // ring: hop counts, unknown addresses, STATUS, multi-byte registers mid-sweep, ring reset mid-sweep
@@ -1784,6 +1962,10 @@ module bmm_chan_tb;
     own_fall_time = 0;
     done_cycle = 0;
     done_count = 0;
+    start_code_valid = 1'b0;
+    start_code_mission = 1'b0;
+    own_rise_unjudged = 1'b0;
+    trained_code_reported = 1'b0;
     edge_offer_cycle = 0;
     mission_offer_cycle = 0;
     last_record_cycle = 0;
@@ -1816,6 +1998,8 @@ module bmm_chan_tb;
     phy_dwell = 16'd256;
     code_ready_pattern = '1;
     edge_ready_pattern = '1;
+    held_pads = '0;
+    hold_cycles = 0;
     check_complement = 1'b0;
     expected_complement = '0;
 

@@ -64,6 +64,8 @@ module bmm_top_tb;
   logic [5:0] loop_latency;
   logic [15:0] phy_dwell [8];
   logic [31:0] ready_pattern [8];
+  logic [PADS-1:0] held_pads [8];
+  int hold_cycles [8];
   int spacing_low [8];
   int spacing_high [8];
   logic check_complement;
@@ -85,6 +87,7 @@ module bmm_top_tb;
   int last_point [8];
   int slice_points [8];
   int monitor_failures [8];
+  longint mission_offer_cycle [8];
   int slice_history [8][$];
   int grant_history [$];
   logic [7:0] own_last;
@@ -197,31 +200,34 @@ module bmm_top_tb;
       .loop_latency        (loop_latency),
       .dwell               (phy_dwell[c]),
       .ready_pattern       (ready_pattern[c]),
+      .held_pads           (held_pads[c]),
+      .hold_cycles         (hold_cycles[c]),
       .check_complement    (check_complement),
       .expected_complement (expected_complement)
     );
 
     code_port_monitor monitor (
-      .clk           (clk),
-      .cycle         (cycle),
-      .checking      (checking),
-      .channel       (c),
-      .phy_own       (phy_own[c]),
-      .code_valid    (phy_code_valid[c]),
-      .code_ready    (phy_code_ready[c]),
-      .code_mission  (phy_code_mission[c]),
-      .code_pad      (phy_code_pad[7*c +: 7]),
-      .code_timing   (phy_code_timing[6*c +: 6]),
-      .code_vref     (phy_code_vref[3*c +: 3]),
-      .spacing_low   (spacing_low[c]),
-      .spacing_high  (spacing_high[c]),
-      .sweep_codes   (sweep_codes[c]),
-      .mission_codes (mission_codes[c]),
-      .spacings      (spacings[c]),
-      .last_spacing  (last_spacing[c]),
-      .last_point    (last_point[c]),
-      .slice_points  (slice_points[c]),
-      .failures      (monitor_failures[c])
+      .clk                 (clk),
+      .cycle               (cycle),
+      .checking            (checking),
+      .channel             (c),
+      .phy_own             (phy_own[c]),
+      .code_valid          (phy_code_valid[c]),
+      .code_ready          (phy_code_ready[c]),
+      .code_mission        (phy_code_mission[c]),
+      .code_pad            (phy_code_pad[7*c +: 7]),
+      .code_timing         (phy_code_timing[6*c +: 6]),
+      .code_vref           (phy_code_vref[3*c +: 3]),
+      .spacing_low         (spacing_low[c]),
+      .spacing_high        (spacing_high[c]),
+      .sweep_codes         (sweep_codes[c]),
+      .mission_codes       (mission_codes[c]),
+      .spacings            (spacings[c]),
+      .last_spacing        (last_spacing[c]),
+      .last_point          (last_point[c]),
+      .slice_points        (slice_points[c]),
+      .mission_offer_cycle (mission_offer_cycle[c]),
+      .failures            (monitor_failures[c])
     );
 
     always @(load_phy_case)
@@ -349,6 +355,45 @@ module bmm_top_tb;
       bench_failures++;
       $display("[%0d] FAIL channels %08b own, which must stay idle now", cycle, phy_own & forbidden_own);
     end
+  end
+
+  // mc_busy follows phy_own by two registers in every cycle, resets included, from the first reset on
+  logic [7:0] own_one;
+  logic [7:0] own_two;
+  int busy_known = 0;
+  longint reset_edge;
+  logic [7:0] reset_owned;
+  int own_low_edge;
+  int busy_low_edge;
+
+  always @(posedge clk) begin
+    if (busy_known >= 2 && mc_busy != own_two) begin
+      bench_failures++;
+      $display("[%0d] FAIL mc_busy %08b, phy_own two cycles earlier %08b, rst_n %0b", cycle, mc_busy, own_two, rst_n);
+    end
+
+    // edges of a core reset, from E1, the first edge that samples rst_n low
+    if (busy_known >= 2 && !rst_n && reset_cycles == 0) begin
+      reset_edge = cycle;
+      reset_owned = phy_own;
+      own_low_edge = -1;
+      busy_low_edge = -1;
+    end
+    if (busy_known >= 2 && reset_owned != '0 && cycle > reset_edge) begin
+      if (own_low_edge < 0 && (phy_own & reset_owned) == '0)
+        own_low_edge = int'(cycle - reset_edge);
+      if (busy_low_edge < 0 && (mc_busy & reset_owned) == '0)
+        busy_low_edge = int'(cycle - reset_edge);
+      if (own_low_edge >= 0 && busy_low_edge >= 0) begin
+        $display("[%0d] core reset: channels %08b show phy_own low from edge E1+%0d and mc_busy low from E1+%0d", cycle, reset_owned, own_low_edge, busy_low_edge);
+        reset_owned = '0;
+      end
+    end
+
+    if (busy_known < 2 && (busy_known > 0 || reset_cycles >= 8))
+      busy_known <= busy_known + 1;
+    own_one <= phy_own;
+    own_two <= own_one;
   end
 
   // common steps
@@ -1343,6 +1388,9 @@ module bmm_top_tb;
     longint entered;
     int codes_before [8];
     logic [3:0] restarted;
+    logic [7:0] code_offered;
+    int trained_before [8];
+    longint opened;
 
     start_up();
     mbist_mode <= 1'b1;
@@ -1416,6 +1464,134 @@ module bmm_top_tb;
       fail($sformatf("mbist: channels %04b never swept again after BIST", ~restarted));
     refresh_all(8'h0F);
     wait_none_own(8'h0F, 20, "mbist end");
+
+    // One sweep and its edge finding on channels 4 to 7, their windows opening 97 cycles apart, with the PHY
+    // holding every trained code for 36 cycles.
+    loop_latency = 6'd2;
+    for (int c = 4; c < 8; c++) begin
+      queue_channel(c, 8, 3, 100, 107);
+      spacing_low[c] = K * 8;
+      spacing_high[c] = K * 8;
+      held_pads[c] = '1;
+      hold_cycles[c] = 36;
+    end
+    send_writes("mbist trained code settings");
+    enable_sweeps(8'hF0, 8'h19);
+    enable_sweeps(8'hF0, 8'h18);
+    opened = cycle;
+    for (int c = 4; c < 8; c++) begin
+      controller.open_window(c, 20000);
+      wait_cycles(96);
+    end
+
+    // enter BIST in the cycle after channel 4 offers its tenth trained code
+    while (!(mission_codes[4] >= 9 && mission_offer_cycle[4] == cycle - 1) && cycle < opened + 20000)
+      @(negedge clk);
+    if (!(mission_codes[4] >= 9 && mission_offer_cycle[4] == cycle - 1))
+      fail($sformatf("mbist: channel 4 offered no tenth trained code, %0d taken", mission_codes[4]));
+    mbist_mode = 1'b1;
+    entered = cycle;
+    for (int c = 0; c < 8; c++) begin
+      trained_before[c] = mission_codes[c];
+      code_offered[c] = phy_code_valid[c] && phy_code_mission[c];
+    end
+    $display("[%0d] mbist: entered with trained codes offered on channels %08b", cycle, code_offered);
+    @(negedge clk);
+    forbidden_own = 8'hFF;
+    while (!mbist_done && cycle < entered + 40000)
+      @(posedge clk);
+    if (!mbist_done)
+      fail("mbist: mbist_done never rose after entry with trained codes held");
+
+    // Offers already made complete and nothing more is offered. The agent's register and the partition's
+    // boundary register let an offer begin up to four cycles after the pin rises.
+    for (int c = 4; c < 8; c++) begin
+      if (mission_offer_cycle[c] > entered + 4)
+        fail($sformatf("mbist: channel %0d offered a trained code at cycle %0d, after BIST entry at cycle %0d", c, mission_offer_cycle[c], entered));
+      if (code_offered[c] && mission_codes[c] == trained_before[c])
+        fail($sformatf("mbist: channel %0d never took the trained code offered at BIST entry", c));
+      if (phy_code_valid[c])
+        fail($sformatf("mbist: channel %0d still offers a code at mbist_done", c));
+      $display("[%0d] mbist: channel %0d took %0d trained codes before BIST and %0d after", cycle, c, trained_before[c], mission_codes[c] - trained_before[c]);
+    end
+    mbist_mode <= 1'b0;
+    @(posedge clk);
+    forbidden_own = 8'h00;
+    for (int c = 4; c < 8; c++)
+      held_pads[c] = '0;
+    refresh_all(8'hF0);
+    wait_none_own(8'hF0, 20, "mbist end with trained codes held");
+  endtask
+
+  // A trained code held on the code port with sweep_enable set: the next sweep, and so the next slice, waits for it.
+  task automatic run_code_hold();
+    int channel;
+    longint opened;
+    longint held_from;
+    longint taken;
+    int sweeps_before;
+    logic owned;
+
+    channel = 6;
+    start_up();
+    loop_latency = 6'd2;
+    queue_channel(channel, 8, 3, 100, 107);
+    spacing_low[channel] = K * 8;
+    spacing_high[channel] = K * 8;
+    send_writes("code_hold settings");
+    held_pads[channel] = '0;
+    held_pads[channel][PADS - 1] = 1'b1;
+    hold_cycles[channel] = 400;
+    enable_sweeps(8'(1) << channel, 8'h19);
+    controller.open_window(channel, 20000);
+
+    // the trained code of pad 71 waits 400 cycles
+    opened = cycle;
+    while (!(phy_code_valid[channel] && phy_code_mission[channel] && phy_code_pad[7*channel +: 7] == 7'(PADS - 1)) && cycle < opened + 8000)
+      @(negedge clk);
+    if (!(phy_code_valid[channel] && phy_code_mission[channel] && phy_code_pad[7*channel +: 7] == 7'(PADS - 1))) begin
+      fail($sformatf("code_hold: channel %0d offered no trained code for pad 71", channel));
+      return;
+    end
+    held_from = cycle;
+    $display("[%0d] code_hold: channel %0d offers the trained code for pad 71, %0d trained codes taken", cycle, channel, mission_codes[channel]);
+    owned = 1'b0;
+    while (mission_codes[channel] < PADS && cycle < held_from + hold_cycles[channel] + 100) begin
+      @(negedge clk);
+      if (phy_own[channel] && !owned) begin
+        owned = 1'b1;
+        fail($sformatf("code_hold: channel %0d owns while the trained code for pad 71 waits on the code port since cycle %0d", channel, held_from));
+      end
+    end
+    taken = cycle - 1;
+    if (mission_codes[channel] < PADS) begin
+      fail($sformatf("code_hold: channel %0d took %0d trained codes, the code for pad 71 never", channel, mission_codes[channel]));
+      return;
+    end
+    if (taken < held_from + hold_cycles[channel])
+      fail($sformatf("code_hold: the trained code for pad 71 taken after %0d cycles, the PHY holds it %0d", taken - held_from, hold_cycles[channel]));
+    $display("[%0d] code_hold: trained code for pad 71 taken at cycle %0d", cycle, taken);
+    held_pads[channel] = '0;
+
+    // the next sweep starts at its first point
+    sweeps_before = sweep_codes[channel];
+    while (sweep_codes[channel] == sweeps_before && cycle < taken + 2000)
+      @(negedge clk);
+    if (sweep_codes[channel] == sweeps_before)
+      fail($sformatf("code_hold: channel %0d began no sweep after the trained code was taken", channel));
+    else if (last_point[channel] != 100)
+      fail($sformatf("code_hold: channel %0d began its next sweep at point %0d, expected 100", channel, last_point[channel]));
+    else
+      $display("[%0d] code_hold: channel %0d began its next sweep at point 100", cycle, channel);
+
+    // the last sweep and its edge finding
+    enable_sweeps(8'(1) << channel, 8'h18);
+    while (mission_codes[channel] < 2 * PADS && cycle < taken + 8000)
+      @(negedge clk);
+    if (mission_codes[channel] != 2 * PADS)
+      fail($sformatf("code_hold: channel %0d took %0d trained codes in two sweeps, expected %0d", channel, mission_codes[channel], 2 * PADS));
+    refresh_all(8'(1) << channel);
+    wait_none_own(8'(1) << channel, 20, "code_hold end");
   endtask
 
   // The SRAM that +sram_fault names (u_chanN.u_map.store.dq_low, dq_high or ecc) reads one bit stuck at 1, so
@@ -1562,9 +1738,12 @@ module bmm_top_tb;
     expected_complement = '0;
     bench_failures = 0;
     own_last = '0;
+    reset_owned = '0;
     for (int c = 0; c < 8; c++) begin
       phy_dwell[c] = 16'd8;
       ready_pattern[c] = '1;
+      held_pads[c] = '0;
+      hold_cycles[c] = 0;
       stall_length[c] = 0;
       stall_waited[c] = 0;
       spacing_low[c] = 0;
@@ -1596,6 +1775,7 @@ module bmm_top_tb;
       "mbist": run_mbist();
       "mbist_fault": run_mbist_fault();
       "ring": run_ring();
+      "code_hold": run_code_hold();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_cycles(20);

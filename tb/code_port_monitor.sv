@@ -20,6 +20,7 @@ module code_port_monitor (
   output int         last_spacing,
   output int         last_point,
   output int         slice_points,
+  output longint     mission_offer_cycle,
   output int         failures
 );
 
@@ -33,6 +34,9 @@ module code_port_monitor (
   logic own_since_acceptance;
   longint acceptance_cycle;
   longint early_cycle;
+  logic valid_last;
+  logic ready_last;
+  logic mission_reported;
 
   logic [16:0] case_codes [72];
   logic [16:0] expected_missions [$];
@@ -47,6 +51,10 @@ module code_port_monitor (
     own_since_acceptance = 1'b0;
     acceptance_cycle = 0;
     early_cycle = -100;
+    valid_last = 1'b0;
+    ready_last = 1'b0;
+    mission_reported = 1'b0;
+    mission_offer_cycle = -100;
     slice_points = 0;
     mission_index = 0;
     sweep_codes = 0;
@@ -84,9 +92,29 @@ module code_port_monitor (
     offered <= checking && code_valid && !code_ready;
     offered_code <= code;
 
-    // slice boundaries
+    // mission codes only between slices
+    if (code_valid && code_mission && (!valid_last || ready_last))
+      mission_offer_cycle = cycle;
+    if (checking && code_valid && code_mission && phy_own) begin
+      if (!mission_reported) begin
+        failures++;
+        $display("[%0d] FAIL code port %0d: mission code for pad %0d offered while the channel is owned", cycle, channel, code_pad);
+      end
+      mission_reported = 1'b1;
+    end
+    else begin
+      mission_reported = 1'b0;
+    end
+    valid_last <= code_valid;
+    ready_last <= code_ready;
+
+    // slice boundaries, each slice opening with its first sweep code
     if (phy_own && !own_last)
       slice_points = (cycle - early_cycle <= EARLY_LIMIT) ? 1 : 0;
+    if (checking && phy_own && !own_last && !(code_valid && !code_mission) && cycle - early_cycle > EARLY_LIMIT) begin
+      failures++;
+      $display("[%0d] FAIL code port %0d: channel owned with no sweep code at the port, phy_code_valid %0b mission %0b pad %0d", cycle, channel, code_valid, code_mission, code_pad);
+    end
     if (!phy_own)
       own_since_acceptance <= 1'b0;
 

@@ -23,6 +23,8 @@ module phy_model
   input  logic [5:0]           loop_latency,
   input  logic [15:0]          dwell,
   input  logic [31:0]          ready_pattern,
+  input  logic [PADS-1:0]      held_pads,
+  input  int                   hold_cycles,
   input  logic                 check_complement,
   input  logic [PADS-1:0]      expected_complement
 );
@@ -68,6 +70,11 @@ module phy_model
   int          reset_edges;
   logic        reset_acted;
 
+  // mission code hold
+  logic        ready_registered;
+  logic        holding;
+  int          held_count;
+
   // start state
   initial begin
     for (int p = 0; p < PADS; p++) begin
@@ -92,7 +99,8 @@ module phy_model
     line_index = '0;
     cycle = 0;
     words_checked = 0;
-    phy_code_ready = 1'b0;
+    ready_registered = 1'b0;
+    held_count = 0;
     previous_valid = 1'b0;
     previous_ready = 1'b0;
     previous_mission = 1'b0;
@@ -167,9 +175,15 @@ module phy_model
   assign sweep_transfer = transfer && !phy_code_mission;
   assign point_now = sweep_transfer ? {phy_code_vref, phy_code_timing} : {sweep_vref, sweep_timing};
 
+  // Drop ready in the first cycle of a held pad's mission code, which a registered ready would let through at once.
+  assign holding = phy_code_valid && phy_code_mission && phy_code_pad < PADS && held_pads[phy_code_pad] &&
+                   held_count < hold_cycles;
+  assign phy_code_ready = ready_registered && !holding;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    phy_code_ready <= ready_pattern[(cycle + 1) % 32];
+    ready_registered <= ready_pattern[(cycle + 1) % 32];
+    held_count <= (phy_code_valid && phy_code_mission && !phy_code_ready) ? held_count + 1 : 0;
     reset_edges <= core_rst_n ? 0 : reset_edges + 1;
     reset_acted <= port_judged;
 
