@@ -53,7 +53,7 @@ define run_stage
 	@echo "$(1): $(2) started"
 	@start=$$(date +%s); \
 	LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(THREADS) $(3) 2>&1 | tee build/$(1)/logs/$(2).log | \
-	  { grep --line-buffered -E '^(synth|floorplan|scan|place_global|place_repair|place|abstract|cts|global_route|detail_route|route|eco|final|stream|views|check):|^\[ERROR|^ERROR' || true; }; \
+	  { grep --line-buffered -E '^(synth|floorplan|scan|place_global|place_repair|place|abstract|cts|global_route|detail_route|route|eco|eco_slew|final|stream|views|check):|^\[ERROR|^ERROR' || true; }; \
 	status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
 	echo "$(2) $$seconds s (status $$status)" >> build/$(1)/logs/times.txt; \
@@ -146,7 +146,13 @@ build/$(1)/stamps/eco.sha: flow/eco.tcl flow/extract.tcl $(FLOW_COMMON) flow/$(1
 build/$(1)/eco.odb: build/$(1)/stamps/eco.sha
 	$$(call run_stage,$(1),eco,$(OPENROAD) flow/eco.tcl)
 
-build/$(1)/stamps/final.sha: flow/final.tcl $(FLOW_COMMON) flow/$(1).cfg.tcl build/$(1)/eco.odb FORCE
+build/$(1)/stamps/eco_slew.sha: flow/eco_slew.tcl $(FLOW_COMMON) flow/$(1).cfg.tcl build/$(1)/eco.odb $(wildcard constraints/$(1)*) FORCE
+	$$(stamp_recipe)
+
+build/$(1)/eco_slew.odb: build/$(1)/stamps/eco_slew.sha
+	$$(call run_stage,$(1),eco_slew,$(OPENROAD) flow/eco_slew.tcl)
+
+build/$(1)/stamps/final.sha: flow/final.tcl $(FLOW_COMMON) flow/$(1).cfg.tcl build/$(1)/eco_slew.odb FORCE
 	$$(stamp_recipe)
 
 build/$(1)/final.odb: build/$(1)/stamps/final.sha

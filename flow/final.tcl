@@ -1,7 +1,7 @@
 # Fill and final database
 
 source flow/setup.tcl
-read_db $build_dir/eco.odb
+read_db $build_dir/eco_slew.odb
 
 # fill the empty sites
 # Filler cells carry only the rails, so they go in after routing. Decap cells

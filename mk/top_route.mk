@@ -27,7 +27,13 @@ build/bmm_top/stamps/eco.sha: flow/eco.tcl flow/extract.tcl $(TOP_ROUTE_INPUTS) 
 build/bmm_top/eco.odb: build/bmm_top/stamps/eco.sha
 	$(call run_stage,bmm_top,eco,$(OPENROAD) flow/eco.tcl)
 
-build/bmm_top/stamps/final.sha: flow/final.tcl $(TOP_ROUTE_INPUTS) build/bmm_top/eco.odb FORCE
+build/bmm_top/stamps/eco_slew.sha: flow/eco_slew.tcl $(TOP_ROUTE_INPUTS) build/bmm_top/eco.odb FORCE
+	$(stamp_recipe)
+
+build/bmm_top/eco_slew.odb: build/bmm_top/stamps/eco_slew.sha
+	$(call run_stage,bmm_top,eco_slew,$(OPENROAD) flow/eco_slew.tcl)
+
+build/bmm_top/stamps/final.sha: flow/final.tcl $(TOP_ROUTE_INPUTS) build/bmm_top/eco_slew.odb FORCE
 	$(stamp_recipe)
 
 build/bmm_top/final.odb: build/bmm_top/stamps/final.sha
