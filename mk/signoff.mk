@@ -52,12 +52,14 @@ signoff-bmm_chan signoff-bmm_top: signoff-%: build/%/final.odb build/%/final.gds
 # for its own reason. The partition's port skew missed its limit on earlier
 # final databases, so its bad input must also read a larger skew than the final one.
 # The ECO's judgement takes the partition's routed database, before any repair,
-# as the result of a discarded round, which misses setup.
+# as the result of a discarded round, which misses setup. The slew ECO gets a
+# PHY input register already at SLVT whose output net has four times its
+# capacitance.
 BAD_INPUT_DIR := $(CHECK_DIR)/bad_inputs
 SKEW_FIGURE := s/^PORT SKEW [A-Z]*: .* within \([0-9.]*\) ps.*/\1/p
 
 .PHONY: own-checks-bad-inputs
-own-checks-bad-inputs: build/bmm_chan/place_global.odb build/bmm_chan/route.odb build/bmm_chan/final.odb build/bmm_top/final.odb \
+own-checks-bad-inputs: build/bmm_chan/place_global.odb build/bmm_chan/route.odb build/bmm_chan/eco_slew.odb build/bmm_chan/final.odb build/bmm_top/final.odb \
   $(FLAT_TIMING_INPUTS) gatesim-bad_inputs
 	@mkdir -p $(BAD_INPUT_DIR)
 	$(OPENROAD) -no_splash tests/cases/utilization/extra_cells.tcl
@@ -82,6 +84,9 @@ own-checks-bad-inputs: build/bmm_chan/place_global.odb build/bmm_chan/route.odb 
 	  REPORT_DIR=$(BAD_INPUT_DIR)/flat_timing tclsh scripts/flat_timing.tcl \
 	  ,[1-9][0-9]* drivers without parasitics,$(BAD_INPUT_DIR)/flat_timing.log)
 	$(MAKE) --no-print-directory clock_ir_sum-case IR_STAGE=final
+	LEVEL=bmm_chan BUILD_DIR=build/bmm_chan THREADS=$(THREADS) $(OPENROAD) tests/cases/eco_slew/heavy_load.tcl
+	$(call expect_failure,LEVEL=bmm_chan BUILD_DIR=build/cases/eco_slew THREADS=$(THREADS) $(OPENROAD) flow/eco_slew.tcl \
+	  ,^check: the slew ECO misses [1-9][0-9]* slew,$(BAD_INPUT_DIR)/eco_slew.log)
 	@mkdir -p build/cases/eco_judgement
 	$(call expect_failure,LEVEL=bmm_chan BUILD_DIR=build/cases/eco_judgement THREADS=$(THREADS) ECO_ROUND="0 0 0 0 1" \
 	  ECO_DATABASE=build/bmm_chan/route.odb $(OPENROAD) flow/eco.tcl \
