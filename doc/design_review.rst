@@ -243,10 +243,13 @@ follows it.
      - serious
      - On BIST entry the edge finder stops, only transfers already offered
        complete, and the edges become invalid.
-     - Handled in the first RTL: ``map_unit`` stops the edge finder on
-       ``mbist_active``, finishes only offers already made and never pulses
-       ``edge_done``. The run enters BIST during edge finding and passes.
-     - ``bmm_chan_tb`` mbist
+     - ``map_unit`` stops the edge finder on ``mbist_active`` and never
+       pulses ``edge_done``. In BIST neither of the edge finder's output
+       buffers loads, the mission buffer in front of the code port drops its
+       code and the code port takes no mission code. The runs enter BIST
+       while the PHY holds mission codes, once just after a code is offered
+       and at random moments, and pass.
+     - ``bmm_chan_tb`` mbist, ``bmm_top_tb`` mbist
    * - S4
      - Lock was undefined, and the usual reading passed a pad that failed for
        most of its dwell.

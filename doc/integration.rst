@@ -242,11 +242,9 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
 domain. Both are active low and may change at any time at the top's pins,
-since each passes through three flops of its own clock, which must be
-running. The top's logic enters reset on the third rising edge after a pin
-falls and leaves it on the third rising edge after it rises, and the
-partitions follow one ``clk`` edge later (*Jabiru-BMM interface*,
-"Conventions").
+since each is synchronised to its own clock, which must be running. The
+edges from a pin to each level's registers and outputs are given in
+*Jabiru-BMM interface*, "Conventions".
 
 The order in which you release the two resets is free. Each side of the ring
 handshake holds the link down after its own reset until the other side has

@@ -15,18 +15,18 @@ which both valid and ready are high. Once valid is high, it stays high and the
 data stays unchanged until the transfer, so an offer is never withdrawn. Ready
 may depend on valid.
 
-Every functional register resets synchronously. While the logic behind a port
+Every reset is synchronous inside the design. While the logic behind a port
 is in reset, its valid outputs are low, its ready outputs are low and its
 request inputs are ignored.
 
 At the top, ``rst_n`` and ``ring_rst_n`` each pass through three flops of
 their own clock, which must be running. The top's logic enters reset on the
 third rising edge after the port falls and leaves it on the third rising edge
-after the port rises, and the partitions' ``rst_n`` inputs follow one edge later. The top
-delays ``ring_in_data`` and ``ring_in_frame`` by three ``ring_clk`` cycles to
-match, so a packet may start in the first ring cycle after ``ring_rst_n``
-rises. After a ring reset a node drops
-bytes until the frame has been low once, so a packet cut by the reset is
+after the port rises. The channel agents' registers and the partitions'
+``rst_n`` inputs follow one edge later. The top delays ``ring_in_data`` and
+``ring_in_frame`` by three ``ring_clk`` cycles to match, so a packet may start
+in the first ring cycle after ``ring_rst_n`` rises. After a ring reset a node
+drops bytes until the frame has been low once, so a packet cut by the reset is
 never read as a new one. At the partition, both resets are synchronous.
 ``rst_n`` is registered at the boundary together with the ``sch_`` inputs and
 ``mbist_mode``, so a request that arrives with the first high ``rst_n`` is
@@ -102,7 +102,8 @@ Port                     Dir  Width  Description
 ``sch_owned``            out  1      equal to ``phy_own``
 ``sch_done``             out  1      one-cycle pulse, exactly one for every
                                      ``sch_start`` taken
-``sch_want``             out  1      a sweep is pending or in progress with points left
+``sch_want``             out  1      a sweep is in progress with points left to
+                                     offer, from two cycles after it begins
 ``sch_point_cycles``     out  16     cycles from one code acceptance to the next at
                                      the current settings, saturating at 65,535
 ``edge_valid``           out  1      an edge record is offered
@@ -233,8 +234,9 @@ Code pipeline
 ~~~~~~~~~~~~~
 
 The code of the first point of a slice is at the port (``phy_code_valid``
-high) two cycles after ``sch_start`` is at the port. Each later point's code is offered in the last cycle of the previous
-point, so with ``phy_code_ready`` high the acceptances are exactly
+high) two cycles after ``sch_start`` is at the port. Each later point's code
+is at the port from the cycle after the previous point's last cycle, so with
+``phy_code_ready`` high the acceptances are exactly
 ``K * DWELL`` cycles apart. The cycle of acceptance is cycle 0 of the point.
 Pad ``k`` of a slice (``k`` from 0) is checked in cycles ``k*DWELL`` to
 ``(k+1)*DWELL - 1`` of the point. When the PHY holds ready low, the previous
@@ -272,7 +274,9 @@ Generators
 Each pad has a PRBS15 generator with polynomial ``x^15 + x^14 + 1``. Pad ``p``
 starts from the 15-bit seed ``((p * 1103) mod 32767) + 1`` after reset and runs
 in every cycle in which ``phy_own`` is high. Its 8 bits a cycle are the next
-8 bits of the sequence, oldest first.
+8 bits of the sequence, oldest first. The seed is the generator's first
+history, bit 14 the oldest bit and bit 0 the newest, and the first byte is
+the 8 bits that follow it.
 
 Slices and release
 ~~~~~~~~~~~~~~~~~~
@@ -332,20 +336,26 @@ for each open pad one mission code with ``timing = (left + right) >> 1`` and
 ``vref = vref_mid``. Codes and records go in pad order, and the order between
 the code port and the edge port is free.
 
-A new sweep starts only after the edge finder has finished.
+A new sweep starts only after the edge finder has finished and the PHY has
+taken every code that was offered.
 
 Memory BIST
 ~~~~~~~~~~~
 
 When ``mbist_mode`` rises the partition releases the pads, answers any start
 with ``sch_done`` at once, and stops the edge finder. Transfers already
-offered complete and nothing more is offered. The map and the edges become
+offered complete and nothing more is offered, so the stopped edge finding's
+records and codes that were not yet offered are discarded. ``mbist_mode`` is
+registered at the boundary and again in the partition's controller, so an
+offer can still begin on the first two edges that sample the pin high, and
+none begins later. The map and the edges become
 invalid and the next sweep starts at its first point. BIST then runs March C-
 on each SRAM with the background all zeros, at one access a cycle:
 up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0). It raises
 ``mbist_done`` after the last read and sets ``mbist_fail`` on any mismatch.
 Both stay until ``mbist_mode`` falls. The SRAM contents are undefined after
-BIST.
+BIST. A core reset stops BIST. With ``mbist_mode`` still high, BIST runs again
+from its start after the reset.
 
 At the top, ``mbist_mode`` is registered once in each channel's agent, so
 every partition's ``mbist_mode`` follows the top's pin one cycle later.
@@ -366,8 +376,8 @@ set. A unit is taken at the grant and returned exactly once, at the
 ``sch_done`` that answers the grant's start, or at once when the agent refuses
 the grant because its channel closed in between. Admission needs in-use below
 four (or the cap cleared), ``sch_want``, an open window, the channel's bit in
-``CHAN_ENABLE``, and at least ``sch_point_cycles + 40`` cycles left in the
-window. Of the channels that qualify in a cycle, the one whose ``sch_want``
+``CHAN_ENABLE``, and at least ``sch_point_cycles + 40`` cycles left before
+the refresh deadline (the agent's count). Of the channels that qualify in a cycle, the one whose ``sch_want``
 has been high longest since its last slice ended is granted, the lowest
 channel on a tie. At most one channel is granted a cycle, and none in the
 cycle after a grant. Setting the cap
@@ -378,7 +388,17 @@ The agent holds ``sch_release`` high from a refresh-due request, from the end
 of the window and from a core reset, until it next grants. ``mc_busy[c]`` is
 ``phy_own`` of partition ``c`` delayed by two registers, so it never falls
 before ``phy_own``. A refresh-due request at the port drops ``mc_busy`` at
-most 7 cycles later.
+most 7 cycles later. ``mc_idle`` falling releases the channel as a refresh-due
+request does, with ``mc_busy`` low at most 7 cycles later. When the count ends
+the window, ``mc_busy`` is low no later than 15 cycles before the refresh
+deadline. In a core reset, with E1 the first edge that samples ``rst_n`` low
+at the top's pin and E1+n the n-th edge after it, ``phy_own`` is low from
+E1+6 at the latest and ``mc_busy`` two edges after ``phy_own``, from E1+8 at
+the latest.
+
+``mc_idle`` and ``mc_idle_cycles`` are tracked through a core reset. A window
+that opens during the reset is used after the replay, and one that was open
+when the reset began is not used again.
 
 Guard check and events
 ----------------------
@@ -416,12 +436,17 @@ Byte    Content
 
 A node takes a packet whose taken bit is clear and whose hop count is zero, and
 sets the taken bit. It decrements the hop count of a packet that it does not
-take, while the taken bit is clear. The top's node is hop 0 and partition
-``c`` is hop ``c + 1``. A node sets the response bit only for an address that
-it holds. A write to a read-only or unknown address changes nothing.
+take, while the taken bit is clear. Header bits 5:4 pass unchanged. The top's
+node is hop 0 and partition ``c`` is hop ``c + 1``. A node sets the response
+bit only for an address that it holds. A write to a read-only or unknown
+address changes nothing, and a read of an unknown address returns byte 2
+unchanged.
 
 Registers are one byte. A 16-bit register is written low byte first, and the
-core takes the new value when the high byte arrives. After a core reset ends,
+core takes the new value when the high byte arrives. Undefined register bits
+read back as written and have no effect. A node passes waiting registers to
+the core in the order in which they were first written, each with its latest
+value. After a core reset ends,
 and after a ring reset ends, each node sends every register to the core again.
 Until that replay has completed after a core reset, the agents, the guard
 check and the sweep stay idle.
@@ -434,22 +459,37 @@ Address  Name              Reset     Description
 =======  ================  ========  ============================================
 0x00     ``CTRL``          0x00      bit 0 sweep_enable, bit 1 pattern,
                                      bit 2 aggressor_phase, bit 3 edge_enable,
-                                     bit 4 train_enable
+                                     bit 4 train_enable; bits 7:5 undefined
 0x01     ``DWELL_LO``      0x00      dwell per pad in cycles, bits 7:0
 0x02     ``DWELL_HI``      0x01      bits 15:8; default 256; values below 8 act
                                      as 8
 0x03     ``SETTLE``        0x10      cycles ignored after each code acceptance
 0x04     ``WIN_FIRST_LO``  0x00      first point of the window, bits 7:0
-0x05     ``WIN_FIRST_HI``  0x00      bit 0: point bit 8
+0x05     ``WIN_FIRST_HI``  0x00      bit 0: point bit 8; bits 7:1 undefined
 0x06     ``WIN_LAST_LO``   0xFF      last point of the window, bits 7:0
-0x07     ``WIN_LAST_HI``   0x01      bit 0: point bit 8
+0x07     ``WIN_LAST_HI``   0x01      bit 0: point bit 8; bits 7:1 undefined
 0x10     ``STATUS``        (ro)      bit 0 owned, bit 1 sweeping, bit 2 map_valid,
                                      bit 3 edges_valid, bit 4 edge_busy,
                                      bit 5 mbist_done, bit 6 mbist_fail
+
+                                     sweeping: from a sweep's start (its
+                                     settings latched) until its last map write
+
+                                     map_valid: from then until the next sweep
+                                     starts, BIST or a core reset
+
+                                     edges_valid: from the end of an edge
+                                     finding until the next one starts, BIST or
+                                     a core reset
+
+                                     edge_busy: while the edge finder runs or
+                                     still holds a record that the edge port
+                                     has not given or a code that it has not
+                                     passed to the code port
 =======  ================  ========  ============================================
 
 ``sweep_enable`` starts sweeps one after another: a new sweep begins when the
-previous sweep and its edge finding are finished. Clearing it lets the sweep
+previous sweep and its edge finding are finished and the code port is free. Clearing it lets the sweep
 in progress finish. A sweep latches ``DWELL``, ``SETTLE``, the window, the
 pattern bits, ``edge_enable`` and ``train_enable`` when it starts. A window
 whose last point is below its first is empty. The sweep then ends at once
@@ -463,7 +503,7 @@ Top registers
 Address  Name                Reset     Description
 =======  ==================  ========  ==========================================
 0x00     ``TOP_CTRL``        0x01      bit 0 admit_enable, bit 1 cap_clear,
-                                       bit 2 event_enable
+                                       bit 2 event_enable; bits 7:3 undefined
 0x01     ``CHAN_ENABLE``     0xFF      channels that may sweep
 0x02     ``GUARD_RETRAIN``   0x10      least eye width in timing codes
 0x03     ``GUARD_REPAIR``    0x04      least width before lane repair
@@ -490,7 +530,8 @@ refresh-due and a grant in one cycle         the agent refuses the grant; the un
 several channels qualify                     longest waiting first, lowest channel on a tie
 records from several channels                round robin; order within a channel kept
 sweep code and mission code                  one port; a mission code is offered only by the
-                                             edge finder, which never runs during a slice
+                                             edge finder, which never runs during a slice,
+                                             and a sweep starts only once the port is free
 ring write during a sweep                    takes effect at the next sweep start
 two ring writes to one register              the later value wins
 ===========================================  ==================================================

@@ -129,7 +129,8 @@ edge finder reads the map and sends one edge record a pad to the top. With
 training enabled it also sends a trained code for every open pad. The PHY
 keeps trained codes as mission codes and applies them whenever ``phy_own`` is
 low, so training never waits for a channel to be idle. A new sweep starts only
-when the edge finder has finished with the map.
+when the edge finder has finished with the map and the PHY has taken its last
+code, so a slice's first code never waits behind a mission code.
 
 The top takes records from the eight channels' queues in turn, checks each
 against the guard bands and posts retrain or lane-repair events on the event
@@ -221,7 +222,8 @@ Memory BIST entry
 ~~~~~~~~~~~~~~~~~
 
 When ``mbist_mode`` rises, the partition releases its pads, answers any start
-at once and stops the edge finder. Only transfers already offered complete.
+at once and stops the edge finder. Only transfers already offered complete,
+and the records and codes that the edge finder still holds are discarded.
 The map and the edges become invalid, and the next sweep starts at its first
 point. BIST patterns therefore never reach a running edge finder or the map
 that a later sweep reads.
@@ -261,7 +263,10 @@ Resets
 Both resets are synchronous inside the design. ASAP7 has no scan flop with an
 asynchronous reset, so every functional flop resets synchronously. The top
 synchronises ``rst_n`` and ``ring_rst_n`` and sends each partition registered
-copies. The partition registers its core reset once more at the boundary,
+copies. Each agent's controller input registers and its ``sch_owned`` and
+``mc_busy`` registers have no reset. They follow their inputs, so that a
+window opened during a core reset is seen and ``mc_busy`` falls only after
+the partition has cleared ``phy_own``. The partition registers its core reset once more at the boundary,
 because that reset reaches every ``clk`` register and the generator clock gate
 inside it. While the logic behind a port is in reset, the port's valid and ready
 outputs are low and its request inputs are ignored, so no port accepts a
