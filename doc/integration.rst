@@ -7,13 +7,13 @@ partition ``bmm_chan`` is hardened once and placed eight times inside the top
 ``bmm_top``, and ``bmm_top`` is the block that you place on the base die. A
 base die serving 32 channels holds four of them.
 
-The design is not signed off. This guide describes release 1.1
-(``5417577``), which one ``make signoff`` built and checked from a clean
-checkout. Its layouts are partition run 16 and top run 11, and the figures
-below name those runs. Both levels pass sign-off, and flat timing across
-both levels passes. The top's clock-buffer IR share at the partitions'
-supply pins stays open (see the open items). Every figure below names its
-run. The figures
+The design is not signed off. This guide describes release 1.2
+(``80cc914``), built from a clean checkout and checked by one ``make
+signoff``. Its layouts are partition run 17 and top run 12. The top passes
+every sign-off check. The partition passes every check but its VDD drop at
+one clock buffer, flat timing misses hold by 0.6 ps on two PHY inputs, and
+the clock-buffer IR shares of both levels miss (see the open items). Every
+figure below names its run. The figures
 that later runs may change (clock insertion, PHY window, IR) stand only in
 the two tables under `Figures that will change`_, and the text refers to
 them.
@@ -23,7 +23,7 @@ Views
 
 ``make views`` writes the views of both levels from their final databases
 into ``build/bmm_chan/views`` and ``build/bmm_top/views``. It wrote every
-file below for partition run 16 and top run 11.
+file below for partition run 17 and top run 12.
 
 =====================  ===========================================================
 File                   Content
@@ -69,7 +69,7 @@ Outline and pins
 Partition
 ~~~~~~~~~
 
-``bmm_chan`` is 160.704 x 64.260 um (partition run 16). Its long south edge
+``bmm_chan`` is 160.704 x 64.260 um (partition run 17). Its long south edge
 faces its PHY slice. All its signal pins are on M3 and its supply pins on M6.
 Its obstructions cover M1 to M6, so the top can route over it on M7 and
 above.
@@ -92,12 +92,12 @@ supply   M6      2      ``VDD`` and ``VSS``, horizontal straps 0.288 um wide
 
 The top places the eight partitions in one row in orientation R0 with their
 PHY edge south. Partition ``c`` has its origin at x = 4.968 + 170.748c um and
-y = 2.7 um (top run 11), which leaves a 10.044 um channel between neighbours.
+y = 2.7 um (top run 12), which leaves a 10.044 um channel between neighbours.
 
 Top
 ~~~
 
-``bmm_top`` is 1,365.984 x 79.650 um (top run 11). It is placed in orientation
+``bmm_top`` is 1,365.984 x 79.650 um (top run 12). It is placed in orientation
 R0, with its south edge against the PHY.
 
 =======  ======  =====  =========================================================
@@ -124,7 +124,7 @@ Bumps and supply
 Supply enters the top only at bumps on a 50 um pitch, with VDD and VSS
 alternating in a checkerboard. The die is 79.650 um tall, so it holds two bump
 rows, 50 um apart. Sign-off feeds the grid at these bumps and nowhere else
-(top run 11).
+(top run 12).
 
 =========  ============================  ============================
 Row        VDD bump centres (x, um)      VSS bump centres (x, um)
@@ -234,8 +234,9 @@ port passes through one buffer to its partition pin, and the top adds no
 register on that path. Flat timing across both levels asks 700 ps and
 -16 ps for the PHY inputs. The partition is placed, repaired and signed off
 at 680 ps and -12 ps, and its ECO then swaps the buffers of the PHY input
-paths that miss 700 ps to SLVT (146 in partition run 16, which meets
-700 ps by 0.3 ps). Flat timing of release 1.1 meets setup at SS by 4.7 ps.
+paths that miss 700 ps to SLVT (324 in partition run 17). Flat timing of
+release 1.2 meets setup at SS by 9.1 ps and misses hold at FF by 0.6 ps on
+two PHY inputs of ``u_chan6``, which the partition repaired at -12 ps.
 
 Resets
 ------
@@ -298,7 +299,7 @@ top's own           ``[143]``               ``ring_clk``  1       147
 
 Each chain runs from its bit of ``scan_in`` to the same bit of ``scan_out``.
 
-The chain lengths are those of partition run 16 and top run 11, 53,268 flops
+The chain lengths are those of partition run 17 and top run 12, 53,268 flops
 in 144 chains. For shift you set ``test_mode`` and ``scan_en`` to 1 and
 ``mbist_mode`` to 0, and run both clocks at 10 ns (100 MHz), so the longest
 chain loads in 388 cycles. A chain with an odd number of flops shifts out
@@ -310,7 +311,7 @@ Memory BIST runs March C- on the three SRAMs of every partition at once, at
 speed on ``clk``. You raise ``mbist_mode`` with both resets released and
 ``test_mode`` and ``scan_en`` low. Every channel is released and the maps
 become invalid. ``mbist_done`` rises when every partition has finished, 2,567
-cycles after ``mbist_mode`` in the final netlist of top run 11. ``mbist_fail[c]``
+cycles after ``mbist_mode`` in the final netlist of top run 12. ``mbist_fail[c]``
 is set for partition ``c`` on any mismatch. Both stay until ``mbist_mode``
 falls. The SRAM contents are undefined afterwards.
 
@@ -324,8 +325,8 @@ full dwell. The benches' ``+test=workload`` run gives its activity.
 =========  ========  =============================================  ======================
 Level      Power     Note                                           Run
 =========  ========  =============================================  ======================
-partition  29.4 mW   13.6 mW of it in the SRAMs (estimate)          partition run 16, TT
-top        249 mW    eight partitions included                      top run 11, TT
+partition  29.6 mW   13.6 mW of it in the SRAMs (estimate)          partition run 17, TT
+top        250 mW    eight partitions included                      top run 12, TT
 =========  ========  =============================================  ======================
 
 The IR limits apply at 1.25 times these figures.
@@ -346,50 +347,51 @@ Figures that will change
 
 Times are in ps from a rising edge at the level's own ``clk`` pin.
 
-Partition run 16 (``5417577``), the layout of run 15 with 146 buffers
-swapped to SLVT:
+Partition run 17 (``80cc914``):
 
 ==========================================  ==============  ==============  ==============
 Figure                                      SS              TT              FF
 ==========================================  ==============  ==============  ==============
-``clk`` mean register arrival               210.7                           139.8
-``clk`` register arrival, range             186.7 to 240.7                  122.6 to 174.6
-``clk`` clock-tree-path arcs, min           170.2, 176.9    133.3, 137.1    114.4, 116.5
-``clk`` clock-tree-path arcs, max           235.5, 257.7    193.8, 206.4    173.6, 181.5
-PHY port registers from the mean            -10.5 to +13.9                  -9.0 to +5.8
-worst setup and hold slack                  +6.3                            +0.2
+``clk`` mean register arrival               207.3                           138.1
+``clk`` register arrival, range             185.2 to 245.4                  121.0 to 179.3
+``clk`` clock-tree-path arcs, min           169.7, 176.0    132.3, 135.7    112.8, 114.6
+``clk`` clock-tree-path arcs, max           246.6, 260.9    202.8, 217.1    182.3, 196.0
+PHY port registers from the mean            -7.6 to +14.7                   -9.5 to +9.1
+worst setup and hold slack                  +9.7                            +0.9
 ==========================================  ==============  ==============  ==============
 
 ================================  ============================  =============
-IR drop at 29.4 mW                Measured                      Share
+IR drop at 29.6 mW                Measured                      Share
 ================================  ============================  =============
-every rail                        0.468% (VSS)                  0.8%
-clock buffers                     0.468% at                     0.5%
-                                  ``clkbuf_leaf_37_clk_regs``
+every rail                        VDD 0.839% (open),            0.8%
+                                  VSS 0.774%
+clock buffers                     0.839% at                     0.5%
+                                  ``clkbuf_2_2_0_clk_regs``
 ================================  ============================  =============
 
-Top run 11 (``5417577``) on partition run 16:
+Top run 12 (``80cc914``) on partition run 17:
 
 ==========================================  ==============  ==============  ==============
 Figure                                      SS              TT              FF
 ==========================================  ==============  ==============  ==============
-``clk`` mean arrival, top's own registers   530.2                           366.9
-``clk`` arrival of those, range             500.2 to 551.2                  348.2 to 385.4
-partition ``clk`` pins                      314.4 to 322.6                  235.0 to 242.4
-``ring_clk`` mean arrival                   442.0                           324.4
-``clk`` clock-tree-path arcs, min           302.6, 334.1    254.0, 277.8    340.0, 362.2
-``clk`` clock-tree-path arcs, max           316.1, 349.9    266.4, 292.8    240.3, 262.2
-``ring_clk`` clock-tree-path arcs, min      355.9, 391.8    297.4, 324.8    266.2, 288.5
-``ring_clk`` clock-tree-path arcs, max      443.2, 491.2    368.2, 403.4    328.5, 356.6
-worst PHY input slack                       +21.3 setup                     +4.3 hold
+``clk`` mean arrival, top's own registers   537.3                           372.0
+``clk`` arrival of those, range             514.0 to 553.7                  355.6 to 388.3
+partition ``clk`` pins                      315.3 to 326.3                  236.0 to 245.7
+``ring_clk`` mean arrival                   442.3                           324.7
+``clk`` clock-tree-path arcs, min           303.4, 335.0    255.0, 278.9    229.6, 248.9
+``clk`` clock-tree-path arcs, max           319.8, 354.0    269.9, 296.9    243.6, 266.1
+``ring_clk`` clock-tree-path arcs, min      360.1, 396.7    301.3, 329.4    269.8, 292.9
+``ring_clk`` clock-tree-path arcs, max      444.3, 492.0    369.0, 404.0    329.0, 357.0
+worst slack, every path                     +5.5 setup                      +7.1 hold, on
+                                                                            ``phy_rdata[3701]``
 ==========================================  ==============  ==============  ==============
 
 ================================  ============================  =============
-IR drop at 249 mW                 Measured                      Share
+IR drop at 250 mW                 Measured                      Share
 ================================  ============================  =============
-every rail                        VDD 1.353% in ``u_chan3``,
-                                  VSS 1.340%                    1.6%
-partition supply pins             1.353%                        1.1%
+every rail                        VDD 1.360% in ``u_chan3``,
+                                  VSS 1.346%                    1.6%
+partition supply pins             1.360%                        1.1%
 ================================  ============================  =============
 
 Arcs are given as rise, fall. The mean arrivals, their ranges and the
@@ -398,18 +400,23 @@ partition pins of the top were measured by the flow's timing report
 by ``scripts/check_port_skew.tcl``, on each run's final database. The slacks
 are sign-off's. The clock-tree-path arcs are read from each run's Liberty
 views. The IR figures are sign-off's ``ir`` check and the project's
-clock-buffer IR script on sign-off's voltages. The top's FF view states a
-larger minimum than maximum clock-tree-path arc for ``clk``, and its SS and
-TT arcs lie near the partition pins rather than the top's own registers.
-Read the top's arcs with care, and balance against the mean arrivals above.
+clock-buffer IR script on sign-off's voltages. The top's ``clk`` arcs lie
+near the partition pins rather than the top's own registers. Read them with
+care, and balance against the mean arrivals above.
 
 Open items
 ----------
 
-The following stands in ``signoff/pending`` with its figure and cause.
+The following stand in ``signoff/pending`` with their figures and causes.
 
-* The top's clock-buffer IR share at the partitions' supply pins, 1.353%
-  against 1.1% (top run 11); the sum over both levels passes at 1.459%.
+* The partition's VDD drop, 0.839% against 0.8% at
+  ``clkbuf_2_2_0_clk_regs``, a clock buffer at the end of rail stubs beside
+  the ECC SRAM (partition run 17), and the partition's clock-buffer IR share
+  at the same buffer against 0.5%.
+* The top's clock-buffer IR share at the partitions' supply pins, 1.360%
+  against 1.1% (top run 12). The sum over both levels passes at 1.526%.
+* Flat timing's hold at FF, -0.6 ps on ``phy_rdata[3701]`` into
+  ``u_chan6`` and -0.2 ps on ``phy_rdata[3735]``.
 
 ``test_mode`` is held constant in every sign-off mode, so a change of it is
 not timed at either level. ``mbist_mode`` is timed in ``func`` and

@@ -649,7 +649,7 @@ Size
 ----
 
 The estimates below were made before synthesis. The measured column gives
-release 1.1, partition run 16 and top run 11 (run record "Release 1.1").
+release 1.2, partition run 17 and top run 12 (run record "Release 1.2").
 The first synthesis and placement, at a
 partition outline of 158.0 x 63.2 um, are in the run record "Placement of
 both levels at 24 slices".
@@ -657,14 +657,14 @@ both levels at 24 slices".
 =========================  ============  ============  ==============================
 Level                      Estimate      Ceiling       Measured
 =========================  ============  ============  ==============================
-partition, 24 slices       23,000        46,000        24,615 after synthesis,
-                                                       29,173 routed
-top's own logic            10,000        20,000        20,625 after synthesis, port
-                                                       buffers included, 22,969
+partition, 24 slices       23,000        46,000        24,652 after synthesis,
+                                                       29,472 routed
+top's own logic            10,000        20,000        20,610 after synthesis, port
+                                                       buffers included, 23,446
                                                        routed
-whole design               194,000       none          217,545 after synthesis, port
+whole design               194,000       none          217,826 after synthesis, port
                                                        buffers and SRAMs included
-partition utilization      53%           none          52.62% at placement
+partition utilization      53%           none          52.61% at placement
 partition outline          161 x 64.5    none          160.704 x 64.260 um
                            um
 top outline                1,368 x 80.5  none          1,365.984 x 79.650 um

@@ -63,6 +63,13 @@ b806e1a    bmm_chan  ECO VT swap, test   +0.3      0         +3.0       0       
 f6451d8    bmm_chan  ECO stage, stopped  -114.4    -6,332    -4.3       0         n/a      160.7 x 64.3 um, DRT-1231    ``closure.rst``
 bf02fcb    bmm_chan  sign-off, rerun     +6.3      0         +0.2       0         0        160.7 x 64.3 um, as 1.1      ``reruns.rst``
 bf02fcb    bmm_top   sign-off, rerun     +17.5     0         +4.3       0         0        1,366.0 x 79.7 um, as 1.1    ``reruns.rst``
+3596404    bmm_chan  clock tree, run 17  -3.6      -5.5      -1.6       n/a       n/a      160.7 x 64.3 um, 1.2 RTL     ``release_1_2.rst``
+3596404    bmm_chan  global route        -49.0     -422.4    -0.1       0         n/a      160.7 x 64.3 um, run 17      ``release_1_2.rst``
+3596404    bmm_chan  ECO stage, run 17   +10.4     0         +3.1       0         0        160.7 x 64.3 um, 3 slew      ``release_1_2.rst``
+7414ede    bmm_chan  slew ECO, run 17    +10.4     0         +3.1       0         0        160.7 x 64.3 um, 1 swap      ``release_1_2.rst``
+a9242d8    bmm_chan  ECO stage, stopped  -14.7     -69.5     -11.1      0         0        160.7 x 64.3 um, grid trial  ``release_1_2.rst``
+80cc914    bmm_chan  sign-off, release   +9.7      0         +0.9       0         0        160.7 x 64.3 um, 1.2, IR     ``release_1_2.rst``
+80cc914    bmm_top   sign-off, release   +5.5      0         +7.1       0         0        1,366.0 x 79.7 um, 1.2       ``release_1_2.rst``
 =========  ========  ==================  ========  ========  =========  ========  =======  ===========================  =========================
 
 ``reruns.rst`` records reruns of the views, streaming, fill and synthesis on

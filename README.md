@@ -12,27 +12,25 @@ guard check, event queue and the first node of the register ring.
 
 ![bmm_top with its eight partitions, routed](runs/bmm_top_final.png)
 
-The design is not signed off. Release 1.1 is `5417577`, built and checked
-by one `make signoff` from a clean checkout with 8 threads (`runs/closure.rst`,
-"Release 1.1"), which made partition run 16 and top run 11. Both levels pass
-`signoff run` (SIGNOFF PASS, their figures in `runs/signoff.csv`), flat
-timing across both levels passes, and every own check passes but one. The
-top's own clock-buffer IR share reads 1.353% at the partitions' supply pins
-against 1.1%, while the sum over both levels passes at 1.459%. It stands in
+The design is not signed off. Release 1.2 is `80cc914`, the layout of the
+RTL mends of `3596404` (`runs/release_1_2.rst`). A clean clone with an empty
+`build/` built partition run 17 and top run 12 with 8 threads, and `make
+signoff` at `80cc914` found every stage current and ran the checks. Every
+partition check of `signoff run` passes but its VDD drop, 0.839% against
+0.8% at one level-2 clock buffer that sits at the end of 4.6 um rail stubs
+beside the ECC SRAM. The top passes every check, and reads OPEN only because
+the partition does. Flat timing meets setup by 9.1 ps at SS and misses hold
+by 0.6 ps at FF on two PHY inputs of `u_chan6`. The clock-buffer IR shares
+of both levels miss, while their sum passes at 1.526%. Each miss stands in
 `signoff/pending` with its figure and cause.
 
-A second clean `make signoff` at `bf02fcb`, with its steps side by side,
-gave the figures of release 1.1 in its summary, both sign-off reports and
-flat timing, and the same GDS, LEF, netlist and SS and FF Liberty of both
-levels, bit for bit (`runs/reruns.rst`). Main has changed the flow since then
-only in a fix to the ECO's VT swap for paths that end at an output port
-(`9703349`), which release 1.1 never met.
-
-Release 1.1 differs from release 1.0 (`2716e8a`) in the partition's ECO,
-which now ends by swapping 146 buffers on the PHY input paths from RVT to
-SLVT, timed with the PHY inputs at the 700 ps and -16 ps that flat timing
-asks. The swap moves no cell and no wire. Flat timing went from -12.3 ps to
-+4.7 ps of setup at SS.
+Release 1.1 (`5417577`, partition run 16 and top run 11) passed `signoff run`
+at both levels and flat timing, with the top's clock-buffer IR share as its
+one open item (`runs/closure.rst`, "Release 1.1"). Release 1.2 adds the RTL
+mends and a slew ECO stage after the ECO (`flow/eco_slew.tcl`), which takes
+the driver of a net left over its slew or capacitance limit one threshold
+voltage faster in the same footprint. On run 17 it changed one PHY input
+register from LVT to SLVT.
 
 The closure runs of `runs/closure.rst` cut the clock insertion and restate
 the PHY budget with each level's share of OCV. The partition's mean clock
@@ -47,35 +45,39 @@ to them, did not close, because the ECO's padding in the crowded PHY strip
 lost its setup once routed, so the partition is built and signed off at
 680 ps and -12 ps and its ECO's VT swap works to 700 ps and -16 ps.
 
-The RTL is frozen at `cc1fe98`, with one later change: each channel's agent
+The RTL is frozen at `cc1fe98`, with two later changes. Each channel's agent
 registers `mbist_mode` for its partition (`fa87bd2`), so that the pin is timed
-in `func`.
+in `func`. `3596404` mends three faults: a sweep now waits until the PHY has
+taken every offered code, so a slice never starts behind a mission code;
+BIST entry drops a mission code that had not yet reached the code port; and
+`mc_busy` follows `phy_own` through a core reset instead of falling a cycle
+before it. The benches test each one (`cf2b9aa`).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, partition | 941 ps, setup slack >= 0 | +6.3 ps, every mode | sign-off, release 1.1 (`5417577`), partition run 16 |
-| Core clock at SS, top | 941 ps, setup slack >= 0 | +17.5 ps (`u_chan7` into `gen_agent[7]`); PHY inputs +21.3 ps; outputs met | top sign-off, release 1.1, top run 11 |
-| Hold at FF | >= 0 | +0.2 ps (partition); +4.3 ps on `phy_rdata` at FF (top) | partition run 16; top run 11 |
-| Slew, capacitance | Liberty limits | met at both levels; clock slew 57.0 ps (partition) and 46.9 ps (top) at TT against 60 ps | partition run 16; top run 11 |
-| Map throughput | point_cycles x slices <= 18,432 | 768 x 24 = 18,432 | both benches, `+test=workload`, sign-off `bench`, release 1.1 |
-| Refresh-due to release | <= 7 cycles port to port | 6 | `bmm_top_tb`, every run with a refresh-due request, sign-off `bench`, release 1.1 |
-| Partition cells | estimate 23,000, ceiling 46,000 | 24,615 after synthesis | sign-off, partition run 16 |
-| Top's own cells | estimate 10,000, ceiling 20,000 | 20,625 after synthesis, port buffers included (sign-off's size check allows 1.5 times the ceiling) | top sign-off, run 11 |
-| Partition outline | 1:2.5, 53% utilization | die 160.704 x 64.260 um (10,327 um2), core 159.624 x 63.180 um (10,085 um2); 52.62% by the stated basis | `scripts/check_utilization.tcl`, partition run 16 |
-| Top outline | partitions in one row, channels <= 12 um | eight partitions in one row with 10.044 um channels, die 1,365.984 x 79.650 um (108,800 um2), core 1,364.904 x 78.570 um (107,240 um2) | top sign-off, run 11 |
-| SLVT share | <= 32% of cells | 7.0% (partition), 2.8% (top) | `scripts/check_vt_share.tcl`, partition run 16, top run 11 |
-| Port registers at FF | within 10 ps of the mean clock arrival | 9.0 ps (13.9 ps at SS), `u_phy_port.phy_wdata[260]` | `scripts/check_port_skew.tcl`, partition run 16 |
-| Static IR drop, rails | 3% a rail at 1.25 x power (partition 0.8%, top 1.6% at workload power) | partition 0.468% at 29.4 mW (run 16); top 1.353% (VDD) and 1.340% (VSS) at 249.4 mW | sign-off `ir`, partition run 16, top run 11 |
-| Static IR drop, clock buffers | 2% at 1.25 x power on the sum of both levels (partition 0.5%, top 1.1% at workload power) | partition 0.468% (run 16); top 1.353% at the partitions' supply pins (8 of 686 cell rails over 1.1%, all partitions judged at their pins); sum over both levels 1.459% (VSS, `u_chan3`), 0 of 4,151 over 1.6% | `scripts/check_clock_ir.tcl` and `scripts/check_clock_ir_sum.tcl` on sign-off's voltages |
-| Benches, coverage and mutants | every run passes; 90% lines and branches; mutants 85% and 70% | every run passes at both levels; mutants 28 of 30 and 20 of 20 (partition), 30 of 30 and 19 of 20 (top), equivalent mutants left out | sign-off, release 1.1 |
-| Memory BIST, scan shift, four-state after reset on the final netlist | pass | pass at both levels: partition 17 chains; top 144 chains (53,268 flops), BIST done after 2,567 cycles, four-state after reset | `make gatesim-bmm_chan gatesim-bmm_top`, release 1.1 |
-| DRC, LVS, routing | kit rules | clean at both levels (DRC of the top on the windows that sign-off samples) | partition run 16; top run 11 |
-| Flat timing across both levels | setup and hold >= 0 | setup +4.7 ps at SS; hold +0.7 ps at FF; shift and TT met | `scripts/flat_timing.tcl`, release 1.1 |
+| Core clock at SS, partition | 941 ps, setup slack >= 0 | +9.7 ps, every mode (`phy_code_timing[1]` output) | sign-off, release 1.2 (`80cc914`), partition run 17 |
+| Core clock at SS, top | 941 ps, setup slack >= 0 | +5.5 ps (`evt_ready` into `u_event_queue.count[3]`); outputs met | top sign-off, release 1.2, top run 12 |
+| Hold at FF | >= 0 | +0.9 ps (partition); +7.1 ps on `phy_rdata[3701]` at FF (top) | partition run 17; top run 12 |
+| Slew, capacitance | Liberty limits | met at both levels; clock slew 27.0 ps (partition) and 41.2 ps (top) at TT against 60 ps | partition run 17; top run 12 |
+| Map throughput | point_cycles x slices <= 18,432 | 768 x 24 = 18,432 | both benches, `+test=workload`, sign-off `bench`, release 1.2 |
+| Refresh-due to release | <= 7 cycles port to port | 6 | `bmm_top_tb`, every run with a refresh-due request, sign-off `bench`, release 1.2 |
+| Partition cells | estimate 23,000, ceiling 46,000 | 24,652 after synthesis | sign-off, partition run 17 |
+| Top's own cells | estimate 10,000, ceiling 20,000 | 20,610 after synthesis, port buffers included (sign-off's size check allows 1.5 times the ceiling) | top sign-off, run 12 |
+| Partition outline | 1:2.5, 53% utilization | die 160.704 x 64.260 um (10,327 um2), core 159.624 x 63.180 um (10,085 um2); 52.61% by the stated basis | `scripts/check_utilization.tcl`, partition run 17 |
+| Top outline | partitions in one row, channels <= 12 um | eight partitions in one row with 10.044 um channels, die 1,365.984 x 79.650 um (108,800 um2), core 1,364.904 x 78.570 um (107,240 um2) | top sign-off, run 12 |
+| SLVT share | <= 32% of cells | 6.9% (partition), 2.8% (top) | `scripts/check_vt_share.tcl`, partition run 17, top run 12 |
+| Port registers at FF | within 10 ps of the mean clock arrival | 9.5 ps (14.7 ps at SS) | `scripts/check_port_skew.tcl`, partition run 17 |
+| Static IR drop, rails | 3% a rail at 1.25 x power (partition 0.8%, top 1.6% at workload power) | partition 0.839% (VDD, **open**) and 0.774% (VSS) at 29.56 mW; top 1.360% (VDD) and 1.346% (VSS) at 250.4 mW | sign-off `ir`, partition run 17, top run 12 |
+| Static IR drop, clock buffers | 2% at 1.25 x power on the sum of both levels (partition 0.5%, top 1.1% at workload power) | partition 0.839% (4 of 876 cell rails over 0.5%, **open**); top 1.360% at the partitions' supply pins (8 of 692 over 1.1%, **open**); sum over both levels 1.526% (VSS, `u_chan3`), 0 of 3,842 over 1.6% | `scripts/check_clock_ir.tcl` and `scripts/check_clock_ir_sum.tcl` on sign-off's voltages |
+| Benches, coverage and mutants | every run passes; 90% lines and branches; mutants 85% and 70% | every run passes at both levels; lines 99.5% and 99.0%, branches 98.3% and 97.4%; mutants 28 of 30 and 20 of 20 (partition), 30 of 30 and 19 of 20 (top), equivalent mutants left out | sign-off, release 1.2 |
+| Memory BIST, scan shift, four-state after reset on the final netlist | pass | pass at both levels: partition 17 chains; top 144 chains, BIST done after 2,567 cycles, four-state after reset | `make gatesim-bmm_chan gatesim-bmm_top`, release 1.2 |
+| DRC, LVS, routing | kit rules | clean at both levels (DRC of the top on the windows that sign-off samples) | partition run 17; top run 12 |
+| Flat timing across both levels | setup and hold >= 0 | setup +9.1 ps at SS; hold -0.6 ps at FF on `phy_rdata[3701]` into `u_chan6` (**open**); shift and TT met | `scripts/flat_timing.tcl`, release 1.2 |
 
-Release 1.1 ran `make signoff` at `5417577` from a clean checkout, and every
-figure in the table is that run's. Timing is sign-off's, on extracted
+Every figure in the table is from release 1.2's `make signoff` at
+`80cc914`. Timing is sign-off's, on extracted
 parasitics with 5% OCV and the 28 ps and 8 ps uncertainties, one corner a
 session. The SRAM Liberty is typical only, so SRAM paths carry a 10% derate
 and the figures that rest on it, SRAM power and IR among them, are estimates.
@@ -138,6 +140,26 @@ holding sign-off's partition power in mW, to match sign-off's figures.
 
 ## Known weaknesses
 
+- The partition's grid adds an M5 pair beside an SRAM only in front of its
+  pin edge. Partition run 17 put a level-2 clock buffer at the end of 4.6 um
+  rail stubs beside the ECC SRAM's other edge, and sign-off reads 0.839%
+  there against 0.8% (`runs/release_1_2.rst`). A pair beside every halo edge
+  that faces rows cut the flow's figure there from 0.610% to 0.333% at the
+  tree stage, but that partition's ECO stopped on an assertion in the timer,
+  so the change is not in the release.
+- `+test=admission` of `bmm_top_tb` fails at 72 slices, because its case
+  files in `tests/cases/admission` were generated by the model at 24 slices.
+  Every other run passes at 72.
+- The top bench cannot see `sch_start`, so at the top a slice's first code
+  is checked only as a sweep code on the port when `phy_own` rises. The edges
+  at which `phy_own` and `mc_busy` fall in a core reset are printed by
+  `+test=reset_core` and not compared with the interface's E1+6 and E1+8.
+- The benches let an offer begin up to three cycles (partition) or four
+  (top) after `mbist_mode` rises at the pin, and do not check the
+  interface's bound of two edges exactly.
+- `flow/eco_slew.tcl` keeps its own copy of the ECO's footprint test. Its
+  swap of a PHY input register to SLVT is timed with the partition's 680 ps
+  and -12 ps, and only flat timing checks it at 700 ps and -16 ps.
 - Three mutants survive, and no port or register read can show them. In the
   partition's ECC SRAM wrapper, `read_pending` stuck at 1 and the capture
   gate's enable stuck at 1 both let the read register load in cycles without
@@ -150,26 +172,23 @@ holding sign-off's partition power in mW, to match sign-off's figures.
 - The partition is placed, repaired and signed off with its PHY inputs at
   680 ps and -12 ps, while flat timing asks 700 ps and -16 ps
   (specification, "PHY window"). Only the ECO's last step, a VT swap on
-  the paths short of setup, works to 700 ps, and the partition met it by
-  0.3 ps in the ECO. Flat timing is the check of that budget. The 700 ps
-  rest on the worst registers of top run 9 and a tap bound of 7.7 ps, and
-  top run 11's taps lie 8.2 ps apart at SS.
-- The swap's SLVT buffers make the PHY input paths of the partition faster
-  at FF too. Each swap keeps 3 ps of hold at -16 ps, and partition run 16
-  keeps one PHY input at 3.4 ps of hold at -12 ps (-0.6 ps at -16 ps) that
-  the swap did not touch.
-- The partition's hold at FF (+0.2 ps) lies at its limit, and flat timing's
-  hold at FF is +0.7 ps.
+  the paths short of setup, works to 700 ps, and it checks hold at -16 ps
+  only on the paths that it swaps. Flat timing is the check of that budget,
+  and on release 1.2 it misses hold by 0.6 ps on two PHY inputs of
+  `u_chan6` that the partition repaired at -12 ps. The 700 ps rest on the
+  worst registers of top run 9 and a tap bound of 7.7 ps.
+- The partition's hold at FF (+0.9 ps) lies near its limit.
 - In top run 10 the ECO's router stopped with DRT-1231 on the SE pins of
   two `gen_agent[4]` flops in the second round, which the round did not
   move. Why those pins lost their access points is not known. The round was
-  discarded and the ECO kept the first round's database. Top run 11's three
-  rounds routed without a stop. A trial of the partition with one leaf
+  discarded and the ECO kept the first round's database. Top runs 11 and 12
+  routed all three rounds without a stop, top run 12's first round after 21
+  router iterations. A trial of the partition with one leaf
   buffer resized stopped the same way in its first round, on the D pin of
   `generators[13].u_generator.history[11]` (`runs/closure.rst`, "Finer
   leaf step and a TT slew stop").
 - The partition's tree stage still ends with no stop when its estimate
-  leaves port registers outside 6 ps (-6.1 ps in run 16), and still has no
+  leaves port registers outside 6 ps (+7.8 ps in run 17), and still has no
   check of clock-pin slew at TT (design review C12 and C13). The fix was
   tried and stays off main, because the trial's ECO stopped on DRT-1231.
 - The ECO pads hold misses that the resizer leaves with SLVT `BUFx2`
@@ -178,18 +197,20 @@ holding sign-off's partition power in mW, to match sign-off's figures.
 - An ECO round that follows another in the same OpenROAD session stopped
   with a segmentation fault in `repair_timing` on partition runs 10 and 11,
   so each round runs in a session of its own.
-- `make signoff` still takes about four hours with 8 threads (4 hours
-  7 minutes at `bf02fcb`, on a machine shared with other runs for most of
-  its first three hours), because the partition, the top and the top's
-  sign-off must follow one another.
+- A full build and `make signoff` take about four hours with 8 threads,
+  because the partition, the top and the top's sign-off must follow one
+  another. Release 1.2's build took about 3 hours 45 minutes on a shared
+  machine, a stop to add the slew stage included, and its `make signoff`
+  44 minutes.
 - The top's IR maps show each partition as one point, because sign-off's
   top voltages hold one node for each partition instance.
 
 ## Open items
 
-`signoff/pending` lists what the project's own checks fail on release 1.1,
-with its figure and cause: the top's clock-buffer IR share at the
-partitions' supply pins. Sign-off's solver draws each partition's whole
+`signoff/pending` lists every miss of release 1.2 with its figure and cause:
+the partition's VDD drop at one clock buffer, the partition's and the top's
+clock-buffer IR shares, and flat timing's hold on two PHY inputs. For the
+top's share, sign-off's solver draws each partition's whole
 current at the centre line of its supply pins, so the worst top drop lies on
 those lines, where the partition's own drop is small, and the sum over both
 levels passes at every clock cell. The changes tried on the grid are in
