@@ -175,7 +175,21 @@ Two rows of ``signoff/pending`` did not match the outcome:
   +4.7 ps). The row was added with this figure.
 
 ``80cc914`` carries both changes, and ``make signoff THREADS=8`` ran again
-there on the same build.
+there on the same build, in 43 minutes. Every figure equals the first run's,
+and the record check now compares them with ``runs/signoff.csv`` and
+passes::
+
+    signoff-bmm_chan     OPEN        618 s  SIGNOFF OPEN bmm_chan (not signed off): 28 passed; open: ir; ...
+    signoff-bmm_top      OPEN       1891 s  SIGNOFF OPEN bmm_top (not signed off): 29 passed; open: levels; ...
+    flat-timing          OPEN       1817 s  FLAT TIMING FAIL: 9 of 9 corner and mode sessions timed, 2 misses
+    clock-ir-bmm_chan    OPEN          3 s  CLOCK IR FAIL
+    clock-ir-bmm_top     OPEN         10 s  CLOCK IR FAIL
+    clock-ir-sum         PASS         13 s  CLOCK IR SUM PASS
+    own-checks-bad-inputs PASS       1699 s  BAD INPUTS PASS: every own check failed on its bad input
+    SIGNOFF SUMMARY OPEN: every miss stands in signoff/pending
+
+The other steps (utilization, SLVT share, port skew, gatesim at both levels)
+passed with the first run's figures.
 
 =========================================  ==================  ==================
 Figure                                     Release 1.1         Release 1.2

@@ -15,7 +15,8 @@ guard check, event queue and the first node of the register ring.
 The design is not signed off. Release 1.2 is `80cc914`, the layout of the
 RTL mends of `3596404` (`runs/release_1_2.rst`). A clean clone with an empty
 `build/` built partition run 17 and top run 12 with 8 threads, and `make
-signoff` at `80cc914` found every stage current and ran the checks. Every
+signoff` at `80cc914` found every stage current, ran the checks and ended
+SIGNOFF SUMMARY OPEN, every miss listed. Every
 partition check of `signoff run` passes but its VDD drop, 0.839% against
 0.8% at one level-2 clock buffer that sits at the end of 4.6 um rail stubs
 beside the ECC SRAM. The top passes every check, and reads OPEN only because
