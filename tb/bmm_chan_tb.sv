@@ -856,6 +856,17 @@ module bmm_chan_tb;
     mission_codes.delete();
   endtask
 
+  // run the agent until the sweep and its edge finding end
+  task automatic finish_sweep();
+    agent_enable = 1'b1;
+    wait_idle(4 * expected_point_cycles * (sweep_last - sweep_first + 1));
+    agent_enable = 1'b0;
+    if (last_point != sweep_last) begin
+      $error("sweep ended at point %0d, window ends at %0d", last_point, sweep_last);
+    end
+    check_edge_finding(40000, 1'b1);
+  endtask
+
   // one sweep of the programmed window, started by the agent
   task automatic run_sweep(input int window, input logic [7:0] control, input int timeout);
     int first_count;
@@ -1214,13 +1225,7 @@ module bmm_chan_tb;
 
     // rest of the sweep
     agent_window = WIDE_WINDOW;
-    agent_enable = 1'b1;
-    wait_idle(4 * expected_point_cycles * (sweep_last - sweep_first + 1));
-    agent_enable = 1'b0;
-    if (last_point != sweep_last) begin
-      $error("sweep ended at point %0d, window ends at %0d", last_point, sweep_last);
-    end
-    check_edge_finding(40000, 1'b1);
+    finish_sweep();
   endtask
 
   // mbist: from idle, mid-sweep and during edge finding
@@ -1721,13 +1726,7 @@ module bmm_chan_tb;
     code_ready_pattern = '1;
     edge_ready_pattern = '1;
     write_register(REG_CTRL, control & ~CTRL_SWEEP);
-    agent_enable = 1'b1;
-    wait_idle(4 * expected_point_cycles * (sweep_last - sweep_first + 1));
-    agent_enable = 1'b0;
-    if (last_point != sweep_last) begin
-      $error("sweep ended at point %0d, window ends at %0d", last_point, sweep_last);
-    end
-    check_edge_finding(40000, 1'b1);
+    finish_sweep();
 
     // The last pad's trained code waits on the port with sweep_enable set, so the next sweep must wait for it.
     note("trained code of pad 71 held 400 cycles with sweep_enable set");
