@@ -76,6 +76,11 @@ set hold_margin 0
 # ECO
 # The ECO ends with a VT swap on the paths that miss the PHY budget of flat timing.
 set swap_sdc constraints/bmm_chan.swap.sdc
+# Flat timing reads the PHY inputs' hold 3.5 ps below this level's own check
+# (design review C18), that is at about -15.5 ps instead of -12 ps. The ECO
+# pads each PHY input endpoint to this hold slack at -12 ps, which holds it at
+# -16 ps with 1 ps to spare.
+set phy_input_hold_target 5
 
 # global routing
 set routing_adjustment 0.25

@@ -297,3 +297,117 @@ lassign [leaf_port_offsets $port_leaf_registers] offsets counts register_count
 set all_values [concat {*}[dict values $offsets]]
 puts [format "cts: port registers %+.1f to %+.1f ps from the mean at FF after %d delay buffers (%d taken out again) and %d raised leaves" \
   [tcl::mathfunc::min {*}$all_values] [tcl::mathfunc::max {*}$all_values] [expr {$delay_count - $removed_count}] $removed_count $raise_count]
+
+# keep the clock cells off the ends of the rails
+# The halo cuts the M1 and M2 rails beside each SRAM, and where the last strap
+# stands back from the halo, the rail beyond its via is fed from one end only.
+# A level-2 buffer that the builder put 4.5 um out on such a stub beside the
+# ECC SRAM read 0.84% of drop against the 0.5% clock-buffer share (partition
+# run 17). Every cell that drives a clock net and reaches more than
+# rail_reach past the last M2 via of either rail of its row moves onto that
+# via, and the rows are legalized again, until none is left.
+set rail_reach 1.0
+
+# each M2 rail segment of VDD and VSS, with the sorted x of the vias on it
+proc rail_segments {} {
+  set block [ord::get_db_block]
+  set m2 [[ord::get_db_tech] findLayer M2]
+  set segments {}
+  foreach name {VDD VSS} {
+    set rails {}
+    set vias {}
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          set bottom [expr {$via ne "NULL" ? [$via getBottomLayer] : [[$box getTechVia] getBottomLayer]}]
+          if {$bottom eq $m2} {
+            lappend vias [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+          }
+        } elseif {[$box getTechLayer] eq $m2 && [$box xMax] - [$box xMin] > [$box yMax] - [$box yMin]} {
+          lappend rails [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+      }
+    }
+    foreach rail $rails {
+      lassign $rail x0 x1 y0 y1
+      set feeds {}
+      foreach via $vias {
+        lassign $via x y
+        if {$y >= $y0 && $y <= $y1 && $x >= $x0 && $x <= $x1} {
+          lappend feeds $x
+        }
+      }
+      lappend segments [list $x0 $x1 $y0 $y1 [lsort -integer $feeds]]
+    }
+  }
+  return $segments
+}
+
+# the x in dbu to which a cell's centre must move to reach its rails' last
+# vias, or an empty string where it lies within reach on both rails
+proc rail_target {inst segments reach} {
+  set box [$inst getBBox]
+  set rail_margin 20
+  set target ""
+  foreach segment $segments {
+    lassign $segment x0 x1 y0 y1 feeds
+    if {[$box xMin] < $x0 || [$box xMax] > $x1 || $y1 < [$box yMin] - $rail_margin || $y0 > [$box yMax] + $rail_margin} {
+      continue
+    }
+    if {[llength $feeds] == 0} {
+      error "cts: [$inst getName] lies on a rail segment without a via"
+    }
+    set first [lindex $feeds 0]
+    set last [lindex $feeds end]
+    if {[$box xMax] - $last > $reach} {
+      set target [expr {$target eq "" ? $last : min($target, $last)}]
+    } elseif {$first - [$box xMin] > $reach} {
+      set target [expr {$target eq "" ? $first : max($target, $first)}]
+    }
+  }
+  return $target
+}
+
+set segments [rail_segments]
+set reach [expr {round($rail_reach * $dbu)}]
+set clock_drivers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      lappend clock_drivers $inst
+      break
+    }
+  }
+}
+set rail_moves 0
+for {set pass 0} {1} {incr pass} {
+  set moves {}
+  foreach inst $clock_drivers {
+    set target [rail_target $inst $segments $reach]
+    if {$target ne ""} {
+      lappend moves $inst $target
+    }
+  }
+  if {[llength $moves] == 0} {
+    break
+  }
+  if {$pass == 4} {
+    error "cts: [expr {[llength $moves] / 2}] clock cells still reach past the last via of their rails"
+  }
+  foreach {inst target} $moves {
+    lassign [$inst getLocation] x y
+    # each later pass goes a site further in, where legalizing put the cell back
+    set inward [expr {$target > $x ? 1 : -1}]
+    set x [expr {$target - [[$inst getMaster] getWidth] / 2 + $inward * $pass * $site_step}]
+    set x [expr {$site_step * round(double($x) / $site_step)}]
+    $inst setLocation $x $y
+    puts [format "cts: %s moves to x = %.3f um, off the end of its rails" [$inst getName] [expr {double($x) / $dbu}]]
+    incr rail_moves
+  }
+  detailed_placement
+}
+puts "cts: $rail_moves moves took the clock cells off the ends of their rails"

@@ -47,6 +47,57 @@ set repair_utilization 95
 # scan stitching one at each of the top's own scan_out ports.
 set buffered_ports {phy_* {scan_out\[13[6-9]\]} {scan_out\[14[0-3]\]}}
 set place_density 0.60
+
+# Global placement holds each agent's grant register and slice flag above the
+# partition pin that its sch_start drives, 1.5 um into the strip, beside the window count that the
+# grant check reads. Left free, the placer put agent 7's grant logic 410 um
+# away, beside its edge FIFO and the scheduler, and the check from
+# window_open to slice_open missed setup by 72 ps after repair.
+set anchored_agent_registers {grant_q slice_open}
+set anchor_rise 1.5
+proc placement_anchors {} {
+  global anchored_agent_registers anchor_rise
+  set block [ord::get_db_block]
+  set anchors {}
+  for {set agent 0} {$agent < 8} {incr agent} {
+    set prefix "gen_agent\\\[$agent\\\].u_agent"
+    set start [$block findInst $prefix.sch_start]
+    if {$start eq "NULL"} {
+      error "placement_anchors: no sch_start register in agent $agent"
+    }
+    # the partition pin on its output net, or one cell further on
+    set pin NULL
+    set nets [list [[$start findITerm QN] getNet]]
+    for {set depth 0} {$depth < 2 && $pin eq "NULL"} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[[$inst getMaster] isBlock]} {
+            set pin $iterm
+          } elseif {$inst ne $start && [$iterm isInputSignal]} {
+            foreach output [$inst getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend next [$output getNet]
+              }
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+    if {$pin eq "NULL"} {
+      error "placement_anchors: sch_start of agent $agent reaches no partition pin"
+    }
+    set box [$pin getBBox]
+    set x [ord::dbu_to_microns [$box xMin]]
+    set y [expr {[ord::dbu_to_microns [$box yMax]] + $anchor_rise}]
+    foreach register $anchored_agent_registers {
+      lappend anchors $prefix.$register $x $y
+    }
+  }
+  return $anchors
+}
 set min_routing_layer M2
 set max_routing_layer M7
 

@@ -104,10 +104,120 @@ proc repairable_slack {scene min_max limit} {
   return $limit
 }
 
+# PHY input endpoints short of the level's PHY input hold target
+# A PHY input's path to its register is narrow at both ends: at -12 ps the
+# shortest such endpoints of partition run 17 had 3.5 to 5 ps of hold and
+# 31 to 44 ps of setup, of which flat timing takes 16.3 ps more. The rounds'
+# hold repair works to eco_hold_target alone, so each such endpoint takes a
+# pad below (phy_pad) where its setup leaves room for it.
+set pad_setup 23
+set phy_pad_setup 30
+proc phy_hold_short {} {
+  global phy_input_hold_target phy_pad_setup
+  if {![info exists phy_input_hold_target]} {
+    return {}
+  }
+  set short {}
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -from [get_ports -filter "direction == input" phy_*] \
+      -group_path_count 5000 -endpoint_path_count 1 -slack_max $phy_input_hold_target] {
+    set pin [get_property $path_end endpoint]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[$iterm getInst] isDoNotTouch] || [[$iterm getNet] isDoNotTouch] || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    lappend short [get_full_name $pin]
+  }
+  set paddable {}
+  foreach name $short {
+    if {[get_property [get_pins $name] slack_max] >= $phy_pad_setup} {
+      lappend paddable $name
+    }
+  }
+  return $paddable
+}
+
+# pad a PHY input endpoint and give the setup back
+# The pad is a BUFx2 SLVT before the register pin (about 12 ps at FF for
+# 21 ps at SS). Each RVT BUFx2 on the path that feeds this endpoint alone then
+# takes its SLVT twin, register first, while the endpoint's setup is under
+# the flat budget's margin and its hold stays at the target: a swap gives
+# back some 11 ps at SS for 5 ps at FF. Twins share footprint and pins.
+proc phy_pad {name buffers pad_name net_name} {
+  global phy_input_hold_target pad_setup
+  set pin [get_pins $name]
+  set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [get_nets -of_objects $pin] -load_pins $pin \
+    -buffer_name $pad_name -net_name $net_name \
+    -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+  set swaps 0
+  foreach buffer $buffers {
+    if {[get_property $pin slack_max] >= $pad_setup + 20} {
+      break
+    }
+    set inst [get_cells $buffer]
+    set master [get_property $inst ref_name]
+    replace_cell $inst BUFx2_ASAP7_75t_SL
+    if {[get_property $pin slack_min] < $phy_input_hold_target} {
+      replace_cell $inst $master
+      break
+    }
+    incr swaps
+  }
+  return $swaps
+}
+
+# the RVT BUFx2 cells on the path to each PHY input endpoint that feed it
+# alone, register first, read before any cell changes
+proc phy_path_buffers {names} {
+  set result [dict create]
+  if {[llength $names] == 0} {
+    return $result
+  }
+  foreach name $names {
+    dict set result $name {}
+  }
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -to [get_pins $names] \
+      -group_path_count [llength $names] -endpoint_path_count 1] {
+    set buffers {}
+    foreach point [lreverse [get_property $path_end points]] {
+      set pin [get_property $point pin]
+      if {[string first / [get_full_name $pin]] < 0 || [catch {get_property $pin direction} direction] || $direction ne "output"} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      if {[get_property $inst ref_name] eq "BUFx2_ASAP7_75t_R" && ![[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+        lappend buffers [list [get_full_name $inst] [get_full_name $pin]]
+      }
+    }
+    dict set result [get_full_name [get_property $path_end endpoint]] $buffers
+  }
+  dict for {name buffers} $result {
+    set single {}
+    foreach buffer $buffers {
+      lassign $buffer inst pin
+      if {[llength [get_fanout -from [get_pins $pin] -endpoints_only]] == 1} {
+        lappend single $inst
+      }
+    }
+    dict set result $name $single
+  }
+  return $result
+}
+
+# worst hold slack in ps of the PHY input endpoints, or an empty string
+proc phy_hold_worst {} {
+  set path_ends [find_timing_paths -path_delay min -scenes fast -from [get_ports -quiet -filter "direction == input" phy_*] \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $path_ends] == 0} {
+    return ""
+  }
+  return [get_property [lindex $path_ends 0] slack]
+}
+
 # check timing against the targets and the electrical limits
 proc violations_left {} {
   return [expr {[repairable_slack slow max 0] < 0 || [repairable_slack fast min $::eco_hold_target] < $::eco_hold_target ||
-    [repairable_slack slow min 0] < 0 ||
+    [repairable_slack slow min 0] < 0 || [llength [phy_hold_short]] > 0 ||
     [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
 }
 
@@ -153,19 +263,27 @@ if {[violations_left] && $round < $max_rounds && !$stopped_round} {
   # The resizer's hold buffer (BUFx2 RVT, about 32 ps at SS for 17 ps at FF)
   # costs more setup than some PHY inputs have left (partition run 14,
   # read_data[493]: setup +26.2 ps, hold -2.5 ps), so it leaves them. Each
-  # such endpoint gets one BUFx2 SLVT (about 21 ps at SS for 12 ps at FF)
-  # before its pin where its setup allows.
+  # such endpoint, and each PHY input endpoint short of its own target, gets
+  # one BUFx2 SLVT (about 21 ps at SS for 12 ps at FF) before its pin where
+  # its setup allows.
   set pad_cell BUFx2_ASAP7_75t_SL
-  set pad_setup 23
   set padded 0
+  set phy_pins [phy_hold_short]
   set pad_pins {}
+  # Every endpoint is read before the first slack query: that query can update
+  # the timing and free the path ends, and reading one afterwards aborted
+  # OpenROAD (an assertion in getProperty(PathEnd)) after a hold repair that
+  # left misses.
+  set hold_endpoints {}
   foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 -slack_max $eco_hold_target] {
-    set pin [get_property $path_end endpoint]
+    lappend hold_endpoints [get_property $path_end endpoint]
+  }
+  foreach pin $hold_endpoints {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [[$iterm getInst] isDoNotTouch] || [[$iterm getNet] isDoNotTouch] || [[[$iterm getInst] getMaster] isBlock]} {
       continue
     }
-    if {[get_property $pin slack_max] >= $pad_setup} {
+    if {[get_property $pin slack_max] >= $pad_setup && [get_full_name $pin] ni $phy_pins} {
       lappend pad_pins [get_full_name $pin]
     }
   }
@@ -177,7 +295,12 @@ if {[violations_left] && $round < $max_rounds && !$stopped_round} {
       -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
     incr padded
   }
-  puts "eco: round [expr {$round + 1}] pads $padded hold endpoints with $pad_cell"
+  set phy_swaps 0
+  dict for {name buffers} [phy_path_buffers $phy_pins] {
+    incr phy_swaps [phy_pad $name $buffers hold_pad_[expr {$round + 1}]_$padded hold_pad_net_[expr {$round + 1}]_$padded]
+    incr padded
+  }
+  puts "eco: round [expr {$round + 1}] pads $padded hold endpoints with $pad_cell, [llength $phy_pins] of them PHY inputs, whose paths took $phy_swaps SLVT buffers"
   set locked [dict merge $port_cells $clock_cells]
   dict for {name inst} $locked {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -440,6 +563,9 @@ proc targets_missed {} {
   if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
     lappend missed "[sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
   }
+  if {[set short [llength [phy_hold_short]]] > 0} {
+    lappend missed "$short PHY input endpoints under $::phy_input_hold_target ps of hold at fast"
+  }
   return $missed
 }
 set missed [targets_missed]
@@ -468,6 +594,9 @@ puts $report "setup_tns_ps_slow [sta::format_time [sta::total_negative_slack_sce
 puts $report "hold_wns_ps_fast [sta::format_time [sta::worst_slack_scene fast min] 1]"
 puts $report "hold_tns_ps_fast [sta::format_time [sta::total_negative_slack_scene_cmd fast min] 1]"
 puts $report "hold_wns_ps_slow [sta::format_time [sta::worst_slack_scene slow min] 1]"
+if {[set slack [phy_hold_worst]] ne ""} {
+  puts $report "phy_input_hold_wns_ps_fast [sta::format_time $slack 1]"
+}
 puts $report "slew_violations [sta::max_slew_violation_count]"
 puts $report "capacitance_violations [sta::max_capacitance_violation_count]"
 puts $report "targets_missed [llength $missed]"

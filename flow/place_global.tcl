@@ -94,8 +94,27 @@ if {[llength $failures] > 0} {
   error "place_global: checks failed"
 }
 
+# hold the cells that the level's settings anchor while the placer works
+set anchored {}
+if {[llength [info procs placement_anchors]]} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {name x y} [placement_anchors] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "place_global: no cell $name to anchor"
+    }
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    lappend anchored $inst
+    puts [format "place_global: %s held at (%.3f, %.3f) um" $name $x $y]
+  }
+}
+
 # place, driven by timing and routability
 global_placement -timing_driven -routability_driven -density $place_density
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
+}
 
 estimate_parasitics -placement
 report_tns
