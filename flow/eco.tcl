@@ -226,12 +226,15 @@ proc repairable_slack {scene min_max limit} {
 # shortest such endpoints of partition run 17 had 3.5 to 5 ps of hold and
 # 31 to 44 ps of setup, of which flat timing takes 16.3 ps more. The rounds'
 # hold repair works to eco_hold_target alone, so each such endpoint takes a
-# pad below (phy_pad) where its setup leaves room for it.
+# pad below (phy_pad) where its setup leaves room for it. The pads wait for
+# the round after the VT swap: padded from the first round, 65 endpoints of
+# the strip took pads, and incremental global routing gave up double spacing
+# on strip clock nets and ran on for over ten minutes.
 set pad_setup 23
 set phy_pad_setup 30
 proc phy_hold_short {} {
-  global phy_input_hold_target phy_pad_setup
-  if {![info exists phy_input_hold_target]} {
+  global phy_input_hold_target phy_pad_setup env
+  if {![info exists phy_input_hold_target] || ![info exists env(ECO_SWAPPED)]} {
     return {}
   }
   set short {}
@@ -354,7 +357,9 @@ set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
 puts "eco: round $round [slack_line], [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-if {([violations_left] || [llength $rail_cells] > 0) && $round < $max_rounds && !$stopped_round} {
+# After the VT swap, one more round may pad the PHY input endpoints.
+set round_limit [expr {[info exists env(ECO_SWAPPED)] ? $max_rounds + 1 : $max_rounds}]
+if {([violations_left] || [llength $rail_cells] > 0) && $round < $round_limit && !$stopped_round} {
   # note where every cell stands before the repair
   set before [dict create]
   foreach inst [$block getInsts] {
