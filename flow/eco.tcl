@@ -70,123 +70,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $clock_cells] clock cells locked in place"
 
-# the rails and the cells at their ends
-# The halo cuts the M1 and M2 rails beside each SRAM, and where the last strap
-# stands back from the halo, the rail beyond its via is fed from one end only.
-
-# each M2 rail segment of VDD and VSS, with the sorted x in dbu of the vias
-# that join it to the straps above
-proc rail_segments {} {
-  set block [ord::get_db_block]
-  set m2 [[ord::get_db_tech] findLayer M2]
-  set segments {}
-  foreach name {VDD VSS} {
-    set rails {}
-    set vias {}
-    foreach swire [[$block findNet $name] getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia]} {
-          set via [$box getBlockVia]
-          set bottom [expr {$via ne "NULL" ? [$via getBottomLayer] : [[$box getTechVia] getBottomLayer]}]
-          if {$bottom eq $m2} {
-            lappend vias [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-          }
-        } elseif {[$box getTechLayer] eq $m2 && [$box xMax] - [$box xMin] > [$box yMax] - [$box yMin]} {
-          lappend rails [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
-        }
-      }
-    }
-    foreach rail $rails {
-      lassign $rail x0 x1 y0 y1
-      set feeds {}
-      foreach via $vias {
-        lassign $via x y
-        if {$y >= $y0 && $y <= $y1 && $x >= $x0 && $x <= $x1} {
-          lappend feeds $x
-        }
-      }
-      lappend segments [list $x0 $x1 $y0 $y1 [lsort -integer $feeds]]
-    }
-  }
-  return $segments
-}
-
-# the x in dbu of the via on which a cell must centre to lie within reach
-# (dbu) of the last via of each of its rails, or an empty string where it
-# lies within reach already
-proc rail_target {inst segments reach} {
-  set box [$inst getBBox]
-  set rail_margin 20
-  set target ""
-  foreach segment $segments {
-    lassign $segment x0 x1 y0 y1 feeds
-    if {[$box xMin] < $x0 || [$box xMax] > $x1 || $y1 < [$box yMin] - $rail_margin || $y0 > [$box yMax] + $rail_margin} {
-      continue
-    }
-    if {[llength $feeds] == 0} {
-      error "rails: [$inst getName] lies on a rail segment without a via"
-    }
-    set first [lindex $feeds 0]
-    set last [lindex $feeds end]
-    if {[$box xMax] - $last > $reach} {
-      set target [expr {$target eq "" ? $last : min($target, $last)}]
-    } elseif {$first - [$box xMin] > $reach} {
-      set target [expr {$target eq "" ? $first : max($target, $first)}]
-    }
-  }
-  return $target
-}
-
-# the cells among insts that reach more than reach (um) past the last via of
-# a rail, each with the via on which it should centre
-proc rail_end_cells {insts segments reach} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set found {}
-  foreach inst $insts {
-    set target [rail_target $inst $segments [expr {round($reach * $dbu)}]]
-    if {$target ne ""} {
-      lappend found $inst $target
-    }
-  }
-  return $found
-}
-
-# centre each of the cells found on its via, on the site grid; the caller
-# legalizes
-proc move_to_rail_vias {found} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set site [[lindex [$block getRows] 0] getSite]
-  set site_step [$site getWidth]
-  set x0 [[$block getCoreArea] xMin]
-  foreach {inst target} $found {
-    lassign [$inst getLocation] x y
-    set x [expr {$target - [[$inst getMaster] getWidth] / 2}]
-    set x [expr {$x0 + $site_step * round(double($x - $x0) / $site_step)}]
-    $inst setLocation $x $y
-    puts [format "rails: %s to x = %.3f um, off the end of its rails" [$inst getName] [expr {double($x) / $dbu}]]
-  }
-}
-
-# take the partition's clock cells off the ends of the rails
-# A level-2 buffer that the tree builder put 4.5 um out on a rail stub beside
-# the ECC SRAM read 0.84% of drop against the 0.5% clock-buffer share
-# (partition run 17). In the first round, every partition cell that drives a
-# clock net and reaches more than rail_reach past the last M2 via of either
-# rail of its row moves onto that via, and the round legalizes it and routes
-# its nets again. Moved at the tree instead, the same 15 cells came out in
-# one column beside the strap pair, and global routing read hold 34 ps worse
-# than without the move. The top's clock cells stay as built, because its
-# trunk nets keep their M6 guides only as routed.
-set rail_segments {}
-set rail_cells {}
-if {$design eq "bmm_chan" && $round == 0 && ![info exists env(ECO_SWAPPED)]} {
-  set rail_reach 1.0
-  set rail_segments [rail_segments]
-  set rail_cells [rail_end_cells [dict values $clock_cells] $rail_segments $rail_reach]
-  puts "eco: [expr {[llength $rail_cells] / 2}] clock cells reach more than $rail_reach um past the last via of a rail"
-}
-
 # time on extracted parasitics
 # The extractor drops the router's patches from the database that it reads,
 # so it runs in a session of its own and this one reads its SPEF. The SDC
@@ -359,17 +242,12 @@ set_propagated_clock [all_clocks]
 puts "eco: round $round [slack_line], [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 # After the VT swap, one more round may pad the PHY input endpoints.
 set round_limit [expr {[info exists env(ECO_SWAPPED)] ? $max_rounds + 1 : $max_rounds}]
-if {([violations_left] || [llength $rail_cells] > 0) && $round < $round_limit && !$stopped_round} {
+if {[violations_left] && $round < $round_limit && !$stopped_round} {
   # note where every cell stands before the repair
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
   }
-  set rail_moved {}
-  foreach {inst target} $rail_cells {
-    lappend rail_moved [$inst getName]
-  }
-  move_to_rail_vias $rail_cells
 
   # repair slew, setup and hold on the extracted parasitics
   global_route -start_incremental
@@ -430,7 +308,7 @@ if {([violations_left] || [llength $rail_cells] > 0) && $round < $round_limit &&
   puts "eco: round [expr {$round + 1}] pads $padded hold endpoints with $pad_cell, [llength $phy_pins] of them PHY inputs, whose paths took $phy_swaps SLVT buffers"
   set locked [dict merge $port_cells $clock_cells]
   dict for {name inst} $locked {
-    if {[$inst getPlacementStatus] eq "PLACED" && $name ni $rail_moved} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     } else {
       dict unset locked $name
@@ -441,13 +319,6 @@ if {([violations_left] || [llength $rail_cells] > 0) && $round < $round_limit &&
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose -report_file_name $report_dir/eco_check_placement.txt
-  if {[llength $rail_moved]} {
-    set left [rail_end_cells [dict values $clock_cells] $rail_segments $rail_reach]
-    puts "eco: round [expr {$round + 1}] moved [llength $rail_moved] clock cells off the ends of their rails, [expr {[llength $left] / 2}] still there"
-    foreach {inst target} $left {
-      puts "check: clock cell [$inst getName] still reaches more than $rail_reach um past the last via of a rail"
-    }
-  }
 
   # remove the wires of every net on a new or changed cell
   set touched [dict create]
