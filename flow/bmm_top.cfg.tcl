@@ -48,12 +48,17 @@ set repair_utilization 95
 set buffered_ports {phy_* {scan_out\[13[6-9]\]} {scan_out\[14[0-3]\]}}
 set place_density 0.60
 
-# Global placement holds each agent's grant register and slice flag above the
-# partition pin that its sch_start drives, 1.5 um into the strip, beside the window count that the
-# grant check reads. Left free, the placer put agent 7's grant logic 410 um
-# away, beside its edge FIFO and the scheduler, and the check from
-# window_open to slice_open missed setup by 72 ps after repair.
-set anchored_agent_registers {grant_q slice_open}
+# Global placement holds the agent registers below above the partition pin
+# that each agent's sch_start drives, 1.5 um into the strip: the grant
+# register and slice flag beside the window count that the grant check reads,
+# the registers that the scheduler reads (eligible, refused, slice_end),
+# which it registers again before any logic, so that the long wire between
+# the two lies between registers, and the active flag that most of them
+# read. Left free, the placer put agent 7's grant logic 410 um from its
+# window count (setup -72 ps after repair, top run 13); with only grant_q and
+# slice_open held, eligible stood by the scheduler, 600 um from the logic
+# that feeds it, and missed setup by 71 ps in the ECO (top run 14).
+set anchored_agent_registers {grant_q slice_open eligible refused slice_end active}
 set anchor_rise 1.5
 proc placement_anchors {} {
   global anchored_agent_registers anchor_rise
