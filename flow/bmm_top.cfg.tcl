@@ -49,7 +49,8 @@ set buffered_ports {phy_* {scan_out\[13[6-9]\]} {scan_out\[14[0-3]\]}}
 set place_density 0.60
 
 # Global placement holds the agent registers below above the partition pin
-# that each agent's sch_start drives, 1.5 um into the strip: the grant
+# that each agent's sch_start drives, 6 um into the strip and so above the
+# gcell rows of the clock trunk's M6 runs (the lowest 4.3 um): the grant
 # register and slice flag beside the window count that the grant check reads,
 # the registers that the scheduler reads (eligible, refused, slice_end),
 # which it registers again before any logic, so that the long wire between
@@ -57,9 +58,13 @@ set place_density 0.60
 # read. Left free, the placer put agent 7's grant logic 410 um from its
 # window count (setup -72 ps after repair, top run 13); with only grant_q and
 # slice_open held, eligible stood by the scheduler, 600 um from the logic
-# that feeds it, and missed setup by 71 ps in the ECO (top run 14).
+# that feeds it, and missed setup by 71 ps in the ECO (top run 14). With
+# all six held 1.5 um into the strip, among the trunk's rows, the trunk
+# stage from clk_trunk_12 to partition 4 took 190 ps at FF after global
+# routing's repair, and the PHY inputs of u_chan4 missed hold by 114 ps
+# (top run 15).
 set anchored_agent_registers {grant_q slice_open eligible refused slice_end active}
-set anchor_rise 1.5
+set anchor_rise 6.0
 proc placement_anchors {} {
   global anchored_agent_registers anchor_rise
   set block [ord::get_db_block]
