@@ -674,3 +674,59 @@ specification keeps the derivation of what flat timing asks.
      - The constraint file gives the reason in a sentence or two and the
        specification the numbers.
      - ``79cdeb1``, ``b2af640``
+
+Findings after release 1.2
+--------------------------
+
+Release 1.2's sign-off and the top run that followed the grant mend of
+``5f76170`` showed three more faults, each one a result that rested on
+where a tool happened to put a cell. Rows C22 to C24 give the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C22
+     - The partition repaired its PHY inputs' hold at -12 ps, and only the
+       ECO's VT swap looked at flat timing's -16 ps, on the paths that it
+       swapped. Release 1.2's ``read_data[245]`` had +3.5 ps alone at
+       -12 ps and missed flat hold by 0.6 ps in ``u_chan6``.
+     - serious
+     - The ECO's swap ends by taking the LVT register of every PHY input
+       endpoint under 5 ps at -12 ps (1 ps at -16 ps) to SLVT, about 1 ps
+       more hold at FF with less setup needed (``78279fd``). Pads for those
+       endpoints crowded the strip until the ECO's routing did not finish
+       (partition run 22).
+     - partition run 23: worst PHY input +0.8 ps at -16 ps alone (run 17:
+       -0.1 ps); flat timing open until a top is built on it
+   * - C23
+     - The grid adds an M5 pair beside an SRAM only in front of its pin
+       edge. The tree builder put a level-2 buffer 4.5 um out on a rail
+       stub beside the ECC SRAM's west halo edge: 0.839% of drop against
+       0.8%, and against the 0.5% clock-buffer share (partition run 17).
+     - serious
+     - Open. A pair beside every halo edge (partition run 19) moved a PHY
+       port register's clock by 19 ps. Moving the 15 clock cells on stubs
+       onto the last via, after the tree (run 20) or in the ECO's first
+       round (run 21), slowed the leaves below them once routed: hold
+       -64.5 ps at global routing, -52.4 ps in the ECO.
+     - open (``signoff/pending``)
+   * - C24
+     - With the grant mend, global placement put agent 7's grant logic
+       beside its edge FIFO and the scheduler, 410 um from the window
+       count that the grant check reads: setup -71.6 ps at placement
+       (top run 13).
+     - serious
+     - Global placement holds each agent's ``grant_q``, ``slice_open``,
+       ``eligible``, ``refused``, ``slice_end`` and ``active`` above the
+       partition pin that its ``sch_start`` drives (``0a65bc8``,
+       ``c77c563``, ``f4c6960``). With the first two alone, ``eligible`` stood by the
+       scheduler and missed setup by 71.2 ps in the ECO (top run 14).
+     - top run 15: +12.8 ps after legalization; with the anchors in the
+       clock trunk's gcell rows, global routing slowed a trunk stage to
+       190 ps, so they now stand 6 um into the strip (``f4c6960``)

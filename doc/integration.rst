@@ -234,8 +234,9 @@ port passes through one buffer to its partition pin, and the top adds no
 register on that path. Flat timing across both levels asks 700 ps and
 -16 ps for the PHY inputs. The partition is placed, repaired and signed off
 at 680 ps and -12 ps, and its ECO then swaps the buffers of the PHY input
-paths that miss 700 ps to SLVT (324 in partition run 17). Flat timing of
-release 1.2 meets setup at SS by 9.1 ps and misses hold at FF by 0.6 ps on
+paths that miss 700 ps to SLVT (324 in partition run 17), and the LVT
+register of each PHY input endpoint under 5 ps of hold at -12 ps (35 in
+partition run 23). Flat timing of release 1.2 meets setup at SS by 9.1 ps and misses hold at FF by 0.6 ps on
 two PHY inputs of ``u_chan6``, which the partition repaired at -12 ps.
 
 Resets

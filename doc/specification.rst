@@ -444,11 +444,18 @@ wide), so the band is 39% full.
 
 The channels between partitions are 10 um wide and hold no cells. The top's
 own cells lie in a strip along the north edge, each agent above its partition
-and the common units at the centre. ``mc_`` pins lie on the north edge above
-their channel, and so do the ``scan_in``, ``scan_out`` and ``mbist_fail`` bits
-of that channel's partition, because the test ports are timed on ``clk`` in
-every mode and a pin at the centre is up to 700 um from a far partition. The
-``evt_``, ring and remaining test pins lie at the north centre.
+and the common units at the centre. Global placement holds six registers
+of each agent above the partition pin that its ``sch_start`` drives:
+``grant_q`` and ``slice_open``, so that the grant check stays beside the
+window count that it reads, ``eligible``, ``refused`` and ``slice_end``,
+which the scheduler registers again before any logic, so that the wire
+across the strip runs between registers, and ``active``, which most of them
+read. They stand 6 um into the strip, above the gcell rows of the clock
+trunk. ``mc_`` pins lie on the north edge above their channel, and so do the
+``scan_in``, ``scan_out`` and ``mbist_fail`` bits of that channel's
+partition, because the test ports are timed on ``clk`` in every mode and a
+pin at the centre is up to 700 um from a far partition. The ``evt_``, ring
+and remaining test pins lie at the north centre.
 
 The band holds no hold buffers of the PHY ports. The partition's PHY budget
 includes the top's port buffer and the top's share of OCV, so hold on those
@@ -602,8 +609,13 @@ buffers of each path short of setup to SLVT. An SLVT ``BUFx2`` takes about
 2.1 times its FF delay at SS against 2.4 to 2.5 times for RVT, so the swap
 gives back setup at SS that the hold padding cost, and it moves no cell and
 no wire. A swap that takes an endpoint's hold under 3 ps at -16 ps is
-undone. Flat timing checks the result. The top adds no hold buffers to the
-PHY ports.
+undone. The swap ends by taking the LVT register of every PHY input
+endpoint under 5 ps of hold at -12 ps (1 ps at -16 ps) to its SLVT twin,
+which holds about 1 ps more at FF and needs less setup at SS there, where
+that raises the endpoint's hold and keeps its setup. Pads for those
+endpoints crowded the strip until the ECO's routing did not finish
+(``runs/runs_20_23.rst``). Flat timing checks the result. The top adds no
+hold buffers to the PHY ports.
 
 PHY outputs keep 680 ps for setup and -12 ps for hold. Flat timing reads
 about 24 ps more than the partition's own check on them in both setup and

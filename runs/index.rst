@@ -79,6 +79,17 @@ f137fe0    bmm_chan  ECO round 2, 19     -55.3     -325.8    -0.3       0       
 0fb5c13    bmm_chan  sign-off, run 19    +6.9      0         +0.0       0         0        160.7 x 64.3 um, IR 0.334%   ``runs_18_19.rst``
 b1d9eb2    bmm_top   clock tree, run 13  -115.2    -222.3    +5.3       n/a       n/a      1,366.0 x 79.7 um, RTL mend  ``runs_18_19.rst``
 b1d9eb2    bmm_top   global route, 13    -283.7    n/a       -13.2      0         n/a      1,366.0 x 79.7 um, GRT-0228  ``runs_18_19.rst``
+0a65bc8    bmm_top   placement trial     +1.7      0         n/a        n/a       n/a      1,366.0 x 79.7 um, anchors   ``runs_20_23.rst``
+0a65bc8    bmm_top   placement, run 14   +1.2      0         +6.7       n/a       n/a      1,366.0 x 79.7 um, anchors   ``runs_20_23.rst``
+0a65bc8    bmm_top   clock tree, run 14  +6.2      0         +5.4       n/a       n/a      1,366.0 x 79.7 um, run 14    ``runs_20_23.rst``
+0a65bc8    bmm_top   global route, 14    -118.8    -46,645   +3.0       0         n/a      1,366.0 x 79.7 um, run 14    ``runs_20_23.rst``
+0a65bc8    bmm_chan  global route, 20    -64.1     n/a       -64.5      0         n/a      160.7 x 64.3 um, RSZ-3009    ``runs_20_23.rst``
+9e28c30    bmm_chan  ECO round 1, 21     -8.7      -34.2     -52.4      0         0        160.7 x 64.3 um, rail move   ``runs_20_23.rst``
+5ef4b11    bmm_chan  ECO round 3, 22     +10.4     0         +3.1       0         0        160.7 x 64.3 um, pads stop   ``runs_20_23.rst``
+78279fd    bmm_chan  ECO stage, run 23   +10.4     0         +0.8       0         0        160.7 x 64.3 um, 35 regs     ``runs_20_23.rst``
+78279fd    bmm_chan  sign-off, run 23    +9.7      0         +0.8       0         0        160.7 x 64.3 um, IR open     ``runs_20_23.rst``
+c77c563    bmm_top   placement, run 15   +12.8     0         +6.5       n/a       n/a      1,366.0 x 79.7 um, 6 held    ``runs_20_23.rst``
+c77c563    bmm_top   global route, 15    -128.1    -13,246   -114.3     0         n/a      1,366.0 x 79.7 um, stopped   ``runs_20_23.rst``
 =========  ========  ==================  ========  ========  =========  ========  =======  ===========================  =========================
 
 ``reruns.rst`` records reruns of the views, streaming, fill and synthesis on

@@ -25,22 +25,38 @@ by 0.6 ps at FF on two PHY inputs of `u_chan6`. The clock-buffer IR shares
 of both levels miss, while their sum passes at 1.526%. Each miss stands in
 `signoff/pending` with its figure and cause.
 
-Main has moved on from release 1.2 in two ways that no finished layout
-carries yet (`runs/runs_18_19.rst`). The channel agent refuses a grant whose
-idle window closed and opened again while the grant was on its way
-(`5f76170`). The top's grid stands the M7 pair astride each partition's
-centre line 0.096 um apart (`0db2d2e`): sign-off's own IR scripts on a
-regridded copy of top run 12 read 1.237% (VDD) and 1.262% (VSS) at the
-partitions' pins, against 1.360% and 1.346%. Top run 13 (`b1d9eb2`), built with both
-on partition run 17, stopped at global routing: with the mend, placement put
-agent 7's grant logic beside the scheduler, 410 um from its window count,
-and the tree stage ended 115.2 ps short of setup. Partition runs 18 and 19
-tried the partition's grid and hold-window mends; run 19 (`0fb5c13`) reads 0.334% VDD
-drop in sign-off, but its grid moved a PHY port register's clock, so those
-mends are kept as `runs/partition_window.patch` and main's partition flow is
-release 1.2's. On a build of release 1.2, `make` at main finds the
-partition's stages current and builds the top again. The table below is
-release 1.2's.
+Main has moved on from release 1.2, and no layout of main has been signed
+off yet (`runs/runs_18_19.rst`, `runs/runs_20_23.rst`):
+
+- The channel agent refuses a grant whose idle window closed and opened
+  again while the grant was on its way (`5f76170`).
+- Global placement holds six registers of each agent above the partition
+  pin that its `sch_start` drives, 6 um into the strip (`0a65bc8`,
+  `c77c563`, `f4c6960`). Without them, top run 13 put agent 7's grant logic
+  410 um from its window count and missed setup by 71.6 ps at placement.
+  With `grant_q` and `slice_open` held, top run 14 placed at +1.2 ps, but
+  `eligible` stood by the scheduler, 600 um from the logic that feeds it,
+  and missed by 71.2 ps in the ECO. With all six held 1.5 um into the strip,
+  top run 15 placed at +12.8 ps, but they stood in the gcell rows of the
+  clock trunk, a trunk stage took 190 ps after global routing, and the PHY
+  inputs of `u_chan4` missed hold by 114 ps.
+- The top's grid stands the M7 pair astride each partition's centre line
+  0.096 um apart (`0db2d2e`). Sign-off's own IR scripts on a regridded copy
+  of top run 12 read 1.237% (VDD) and 1.262% (VSS) at the partitions' pins,
+  against 1.360% and 1.346%.
+- The partition's ECO ends its swap by taking the LVT register of every PHY
+  input endpoint under 5 ps of hold at -12 ps (1 ps at flat timing's -16 ps)
+  to SLVT, where that raises its hold and keeps setup (`78279fd`). In
+  partition run 23 it took 35 registers to SLVT, and the worst PHY input
+  endpoint reads +0.8 ps at -16 ps alone (run 17: -0.1 ps). Its sign-off
+  passes every check but the drop at that clock buffer.
+
+The partition's placement, tree and routing are release 1.2's. Three ways of
+keeping the tree's clock cells off the rail stubs beside the SRAMs did not
+close (partition runs 19 to 21), so the partition's drop at one clock buffer
+stays open. The moves are kept outside the build as
+`runs/partition_window.patch` (for `b1d9eb2`) and `runs/eco_rail_move.patch`
+(for `3addaff`). The table below is release 1.2's.
 
 Release 1.1 (`5417577`, partition run 16 and top run 11) passed `signoff run`
 at both levels and flat timing, with the top's clock-buffer IR share as its
@@ -163,14 +179,13 @@ holding sign-off's partition power in mW, to match sign-off's figures.
 - The partition's grid adds an M5 pair beside an SRAM only in front of its
   pin edge. Partition run 17 put a level-2 clock buffer at the end of 4.6 um
   rail stubs beside the ECC SRAM's other edge, and sign-off reads 0.839%
-  there against 0.8% (`runs/release_1_2.rst`). `runs/partition_window.patch`
-  adds a pair beside every halo edge that faces rows. Partition run 19 (`0fb5c13`), built
-  with it, reads 0.334% (VDD) in sign-off, but the new pair stands beside
-  that buffer, whose net to `clkbuf_leaf_35_clk_regs` crosses the ECC SRAM,
-  and the leaf came 17 ps later. `u_code_port.phy_code_valid` on that leaf
-  then misses flat timing's window (700 ps and -16 ps) by 11.0 ps of setup
-  and 5.4 ps of hold in the partition's own timing, so main keeps run 17's
-  flow (`runs/runs_18_19.rst`).
+  there against 0.8% (`runs/release_1_2.rst`). A pair beside every halo edge
+  that faces rows (partition run 19, `runs/partition_window.patch`) read
+  0.334% but moved a PHY port register's clock by 19 ps. Moving the 15 clock
+  cells on stubs onto the last via of their rails, after the tree (run 20)
+  or in the ECO's first round (run 21, `runs/eco_rail_move.patch`), slowed
+  the leaves below them once their nets were routed again, and hold fell to
+  -64.5 ps at global routing and -52.4 ps in the ECO (`runs/runs_20_23.rst`).
 - `+test=admission` of `bmm_top_tb` fails at 72 slices, because its case
   files in `tests/cases/admission` were generated by the model at 24 slices.
   Every other run passes at 72.
@@ -195,27 +210,39 @@ holding sign-off's partition power in mW, to match sign-off's figures.
   is written again before it holds one.
 - The partition is placed, repaired and signed off with its PHY inputs at
   680 ps and -12 ps, while flat timing asks 700 ps and -16 ps
-  (specification, "PHY window"). Only the ECO's last step, a VT swap on
-  the paths short of setup, works to 700 ps, and it checks hold at -16 ps
-  only on the paths that it swaps. Flat timing is the check of that budget.
-  Hold repair at -16 ps crowded the PHY strip until the ECO's routing no
-  longer closed, from the clock tree on (partition run 18) and in the ECO's
-  rounds (run 19), and a swap of the short paths' buffers to slower
-  threshold voltages finds almost no cell to slow, since those paths are
-  RVT already (`runs/runs_18_19.rst`). The 700 ps rest on the worst
-  registers of top run 9 and a tap bound of 7.7 ps.
-- The top's flow places the channel agents with no region of their own.
-  With the mend of `5f76170`, top run 13's placement (`b1d9eb2`) put agent 7's grant
-  logic by the scheduler, 410 um from the window count that feeds it, and the
-  tree stage ended 115.2 ps short of setup; release 1.2's placement kept that
-  logic by the agent (`runs/runs_18_19.rst`).
-- The ECO's search for hold pads could abort OpenROAD (an assertion in
-  `getProperty(PathEnd)`) when a slack query freed the path ends, and the
-  incremental global routing of a round has no congestion allowance, so a
-  congested round can iterate for over 40 minutes (partition run 18,
-  `3537483`). Both
-  fixes are in `runs/partition_window.patch`, not in main's flow, which is
-  release 1.2's.
+  (specification, "PHY window"). Only the ECO's last steps work to flat
+  timing's window: a VT swap on the paths short of setup at 700 ps, and a
+  swap of each PHY input register under 5 ps of hold at -12 ps from LVT to
+  SLVT, which gains about 1 ps. Flat timing is the check of that window.
+  Hold repair at -16 ps, or pads for the short endpoints, crowded the PHY
+  strip until the ECO's routing no longer closed (partition runs 18, 19 and
+  22). The 700 ps rest on the worst registers of top run 9 and a tap bound
+  of 7.7 ps.
+- After `replace_cell` on a register, OpenROAD's worst slack in the same
+  session read -1,070.7 ps while no path under -100 ps was found and a
+  fresh session read +10.3 ps. The ECO's register swap therefore ends its
+  session, and the hold of the paths that a swapped register launches is
+  judged only in the next session, not at each swap.
+- The ECO's report gives `phy_input_hold_wns_ps_fast` as
+  4,888,534,188,032 ps on partition run 23: the query behind it takes the
+  first path of one group, not the worst PHY input path. No check reads the
+  figure, and `runs/runs_20_23.rst` gives the worst PHY input from a timing
+  session of its own.
+- `flow/bmm_chan.cfg.tcl` says that the ECO pads each PHY input endpoint to
+  `phy_input_hold_target`; the ECO swaps the endpoint's register instead
+  (`78279fd`). The comment was left, because the settings file is an input
+  of every partition stage, and editing it would rebuild the partition.
+- Global placement holds six named registers of each agent and leaves the
+  rest of its logic free. The registers were chosen from the worst paths of
+  top runs 13 and 14, and their height in the strip from the clock trunk's
+  rows that top run 15 crowded (`runs/runs_20_23.rst`). Nothing keeps other
+  cells out of the trunk's rows.
+- The incremental global routing of an ECO round has no congestion
+  allowance, so a round that crowds the PHY strip can iterate for over
+  40 minutes (partition run 18) and drops double spacing on strip clock
+  nets (GRT-0273). Allowing congestion let such a round detour an 84-load
+  net round the strip (`runs/runs_18_19.rst`), and that change is not on
+  main.
 - The refresh_race window cases bound a refused grant's readmission by the
   admission latency of a lone window measured in the same run, since the
   interface gives no latency, and check `mc_busy` at 15 cycles before the
@@ -250,12 +277,13 @@ holding sign-off's partition power in mW, to match sign-off's figures.
 
 ## Open items
 
-The layout of the mend of `5f76170` is open: top run 13 did not close
-(above). `signoff/pending` lists every miss of release 1.2 with its figure
+No layout of main has reached sign-off yet, so the layout of `5f76170`'s
+mend, the ECO's register swap and the top's new grid are open (above).
+`signoff/pending` lists every miss of release 1.2 with its figure
 and cause: the partition's VDD drop at one clock buffer, the partition's and the top's
 clock-buffer IR shares, and flat timing's hold on two PHY inputs. For the
 top's share, sign-off's solver draws each partition's whole
 current at the centre line of its supply pins, so the worst top drop lies on
 those lines, where the partition's own drop is small, and the sum over both
 levels passes at every clock cell. The changes tried on the grid are in
-`runs/clock_ir.rst` and `runs/runs_18_19.rst`.
+`runs/clock_ir.rst`, `runs/runs_18_19.rst` and `runs/runs_20_23.rst`.
