@@ -90,6 +90,9 @@ b1d9eb2    bmm_top   global route, 13    -283.7    n/a       -13.2      0       
 78279fd    bmm_chan  sign-off, run 23    +9.7      0         +0.8       0         0        160.7 x 64.3 um, IR open     ``runs_20_23.rst``
 c77c563    bmm_top   placement, run 15   +12.8     0         +6.5       n/a       n/a      1,366.0 x 79.7 um, 6 held    ``runs_20_23.rst``
 c77c563    bmm_top   global route, 15    -128.1    -13,246   -114.3     0         n/a      1,366.0 x 79.7 um, stopped   ``runs_20_23.rst``
+f4c6960    bmm_top   placement, run 16   +3.1      0         +6.7       n/a       n/a      1,366.0 x 79.7 um, 6 um up   ``runs_20_23.rst``
+f4c6960    bmm_top   clock tree, run 16  +8.6      0         +5.4       n/a       n/a      1,366.0 x 79.7 um, run 16    ``runs_20_23.rst``
+f4c6960    bmm_top   global route, 16    -40.5     -41,458   +4.2       0         n/a      1,366.0 x 79.7 um, run 16    ``runs_20_23.rst``
 =========  ========  ==================  ========  ========  =========  ========  =======  ===========================  =========================
 
 ``reruns.rst`` records reruns of the views, streaming, fill and synthesis on

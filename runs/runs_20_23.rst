@@ -212,3 +212,26 @@ of the other agents lay in the same rows. No PHY input path at the top can
 take a hold buffer in the ECO, so the run was stopped before detailed
 routing, and the anchors now stand 6 um into the strip, above those rows
 (``f4c6960``).
+
+Top run 16
+----------
+
+Top run 16 (``f4c6960``) is top run 15 with the anchors 6 um into the strip
+(y = 72.96 um), on partition run 23's views:
+
+=====================  ==========  ==========  =========
+Stage                  WNS (ps)    TNS (ps)    Hold (ps)
+=====================  ==========  ==========  =========
+global placement       -48.0       -48.0       n/a
+placement              +3.1        0           +6.7
+clock tree             +8.6        0           +5.4
+global route           -40.5       -41,457.9   +4.2
+=====================  ==========  ==========  =========
+
+The tree took 711 hold buffers. Global routing read setup -62.9 ps and hold
+-12.2 ps before repair, and +4.2 ps of hold at FF and +24.0 ps at SS after
+its two rounds (top run 12: -63.4 ps, TNS -3,424.5 ps, hold -43.9 ps). The
+worst setup endpoints after global routing are
+``u_guard_check.pick_record[20]`` (-40.5 ps), the top's ``mbist_done``
+register (-35.3 ps), agent 7's ``active`` from ``u_ring_node.replay_done``
+(-28.4 ps) and PHY inputs of ``u_chan5`` (-27.6 ps). DR16_RESULT

@@ -39,7 +39,9 @@ off yet (`runs/runs_18_19.rst`, `runs/runs_20_23.rst`):
   and missed by 71.2 ps in the ECO. With all six held 1.5 um into the strip,
   top run 15 placed at +12.8 ps, but they stood in the gcell rows of the
   clock trunk, a trunk stage took 190 ps after global routing, and the PHY
-  inputs of `u_chan4` missed hold by 114 ps.
+  inputs of `u_chan4` missed hold by 114 ps. Held 6 um into the strip, top
+  run 16 read setup -40.5 ps and hold +4.2 ps after global routing, ahead of
+  the ECO (top run 12: -63.4 ps and -43.9 ps).
 - The top's grid stands the M7 pair astride each partition's centre line
   0.096 um apart (`0db2d2e`). Sign-off's own IR scripts on a regridded copy
   of top run 12 read 1.237% (VDD) and 1.262% (VSS) at the partitions' pins,
