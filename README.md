@@ -232,8 +232,10 @@ holding sign-off's partition power in mW, to match sign-off's figures.
   session of its own.
 - `flow/bmm_chan.cfg.tcl` says that the ECO pads each PHY input endpoint to
   `phy_input_hold_target`; the ECO swaps the endpoint's register instead
-  (`78279fd`). The comment was left, because the settings file is an input
-  of every partition stage, and editing it would rebuild the partition.
+  (`78279fd`). `flow/eco.tcl` credits the 65 pads of its first-round trial
+  to partition run 21, which never padded; that trial ran on a copy of the
+  routed database (`runs/runs_20_23.rst`). Both comments were left, because
+  each file is an input of partition stages that a fix would run again.
 - Global placement holds six named registers of each agent and leaves the
   rest of its logic free. The registers were chosen from the worst paths of
   top runs 13 and 14, and their height in the strip from the clock trunk's
