@@ -730,5 +730,5 @@ where a tool happened to put a cell. Rows C22 to C24 give the runs.
      - top run 15: +12.8 ps after legalization; with the anchors in the
        clock trunk's gcell rows, global routing slowed a trunk stage to
        190 ps, so they now stand 6 um into the strip (``f4c6960``); top run
-       16: setup -40.5 ps and hold +4.2 ps after global routing, before the
-       ECO; no routed top with the anchors yet
+       16: setup -40.5 ps and hold +4.2 ps after global routing, routed
+       clean, stopped in the ECO (round 0: -54.0 ps on one endpoint)

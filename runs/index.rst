@@ -93,6 +93,7 @@ c77c563    bmm_top   global route, 15    -128.1    -13,246   -114.3     0       
 f4c6960    bmm_top   placement, run 16   +3.1      0         +6.7       n/a       n/a      1,366.0 x 79.7 um, 6 um up   ``runs_20_23.rst``
 f4c6960    bmm_top   clock tree, run 16  +8.6      0         +5.4       n/a       n/a      1,366.0 x 79.7 um, run 16    ``runs_20_23.rst``
 f4c6960    bmm_top   global route, 16    -40.5     -41,458   +4.2       0         n/a      1,366.0 x 79.7 um, run 16    ``runs_20_23.rst``
+f4c6960    bmm_top   ECO round 0, 16     -54.0     -54.0     +3.3       0         0        1,366.0 x 79.7 um, stopped   ``runs_20_23.rst``
 =========  ========  ==================  ========  ========  =========  ========  =======  ===========================  =========================
 
 ``reruns.rst`` records reruns of the views, streaming, fill and synthesis on

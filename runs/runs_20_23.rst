@@ -234,4 +234,12 @@ its two rounds (top run 12: -63.4 ps, TNS -3,424.5 ps, hold -43.9 ps). The
 worst setup endpoints after global routing are
 ``u_guard_check.pick_record[20]`` (-40.5 ps), the top's ``mbist_done``
 register (-35.3 ps), agent 7's ``active`` from ``u_ring_node.replay_done``
-(-28.4 ps) and PHY inputs of ``u_chan5`` (-27.6 ps). DR16_RESULT
+(-28.4 ps) and PHY inputs of ``u_chan5`` (-27.6 ps). Detailed routing
+finished with no violation after 12 iterations in 2,687 s. The ECO's round 0
+read::
+
+    eco: round 0 setup -54.0 ps (TNS -54.0), hold 3.3 ps at fast, 24.2 ps at slow, 3 slew and 0 capacitance violations
+
+(top run 12: setup -22.5 ps, TNS -58.4 ps, hold +4.0 ps). The run was
+stopped while the ECO's first round routed 1,737 nets, so top run 16 has no
+final database, and neither flat timing nor the top's sign-off has read it.

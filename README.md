@@ -40,8 +40,9 @@ off yet (`runs/runs_18_19.rst`, `runs/runs_20_23.rst`):
   top run 15 placed at +12.8 ps, but they stood in the gcell rows of the
   clock trunk, a trunk stage took 190 ps after global routing, and the PHY
   inputs of `u_chan4` missed hold by 114 ps. Held 6 um into the strip, top
-  run 16 read setup -40.5 ps and hold +4.2 ps after global routing, ahead of
-  the ECO (top run 12: -63.4 ps and -43.9 ps).
+  run 16 read setup -40.5 ps and hold +4.2 ps after global routing (top run
+  12: -63.4 ps and -43.9 ps), routed with no violation, and was stopped in
+  the ECO's first round, whose round 0 read -54.0 ps on one endpoint.
 - The top's grid stands the M7 pair astride each partition's centre line
   0.096 um apart (`0db2d2e`). Sign-off's own IR scripts on a regridded copy
   of top run 12 read 1.237% (VDD) and 1.262% (VSS) at the partitions' pins,
