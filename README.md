@@ -32,15 +32,15 @@ off yet (`runs/runs_18_19.rst`, `runs/runs_20_23.rst`):
   again while the grant was on its way (`5f76170`).
 - Global placement holds six registers of each agent above the partition
   pin that its `sch_start` drives, 6 um into the strip (`0a65bc8`,
-  `c77c563`, `f4c6960`). Without them, top run 13 put agent 7's grant logic
+  `c77c563`, `f4c6960`). Without them, top run 13 (`b1d9eb2`) put agent 7's grant logic
   410 um from its window count and missed setup by 71.6 ps at placement.
-  With `grant_q` and `slice_open` held, top run 14 placed at +1.2 ps, but
+  With `grant_q` and `slice_open` held, top run 14 (`0a65bc8`) placed at +1.2 ps, but
   `eligible` stood by the scheduler, 600 um from the logic that feeds it,
   and missed by 71.2 ps in the ECO. With all six held 1.5 um into the strip,
-  top run 15 placed at +12.8 ps, but they stood in the gcell rows of the
+  top run 15 (`c77c563`) placed at +12.8 ps, but they stood in the gcell rows of the
   clock trunk, a trunk stage took 190 ps after global routing, and the PHY
   inputs of `u_chan4` missed hold by 114 ps. Held 6 um into the strip, top
-  run 16 read setup -40.5 ps and hold +4.2 ps after global routing (top run
+  run 16 (`f4c6960`) read setup -40.5 ps and hold +4.2 ps after global routing (top run
   12: -63.4 ps and -43.9 ps), routed with no violation, and was stopped in
   the ECO's first round, whose round 0 read -54.0 ps on one endpoint.
 - The top's grid stands the M7 pair astride each partition's centre line
@@ -50,7 +50,7 @@ off yet (`runs/runs_18_19.rst`, `runs/runs_20_23.rst`):
 - The partition's ECO ends its swap by taking the LVT register of every PHY
   input endpoint under 5 ps of hold at -12 ps (1 ps at flat timing's -16 ps)
   to SLVT, where that raises its hold and keeps setup (`78279fd`). In
-  partition run 23 it took 35 registers to SLVT, and the worst PHY input
+  partition run 23 (`78279fd`) it took 35 registers to SLVT, and the worst PHY input
   endpoint reads +0.8 ps at -16 ps alone (run 17: -0.1 ps). Its sign-off
   passes every check but the drop at that clock buffer.
 
@@ -227,7 +227,7 @@ holding sign-off's partition power in mW, to match sign-off's figures.
   session, and the hold of the paths that a swapped register launches is
   judged only in the next session, not at each swap.
 - The ECO's report gives `phy_input_hold_wns_ps_fast` as
-  4,888,534,188,032 ps on partition run 23: the query behind it takes the
+  4,888,534,188,032 ps on partition run 23 (`78279fd`): the query behind it takes the
   first path of one group, not the worst PHY input path. No check reads the
   figure, and `runs/runs_20_23.rst` gives the worst PHY input from a timing
   session of its own.
