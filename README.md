@@ -185,8 +185,9 @@ holding sign-off's partition power in mW, to match sign-off's figures.
   there against 0.8% (`runs/release_1_2.rst`). A pair beside every halo edge
   that faces rows (partition run 19, `runs/partition_window.patch`) read
   0.334% but moved a PHY port register's clock by 19 ps. Moving the 15 clock
-  cells on stubs onto the last via of their rails, after the tree (run 20)
-  or in the ECO's first round (run 21, `runs/eco_rail_move.patch`), slowed
+  cells on stubs onto the last via of their rails, after the tree (run 20,
+  `0a65bc8`) or in the ECO's first round (run 21, `9e28c30`,
+  `runs/eco_rail_move.patch`), slowed
   the leaves below them once their nets were routed again, and hold fell to
   -64.5 ps at global routing and -52.4 ps in the ECO (`runs/runs_20_23.rst`).
 - `+test=admission` of `bmm_top_tb` fails at 72 slices, because its case
